@@ -1,0 +1,289 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan (rows R), again for four cases found by reading
+the plan (S1 to S4), and once more by a fresh reviewer after the frame,
+window and interface changes that followed (S5 to S23).
+Each row gives the failing case that was shown, its severity, the fix now
+in the plan or the interface specification, and the test or run that
+covers it. Test names are testbench runs (``+test=NAME``) or model checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A port whose two presented entries hit one word, or two free banks,
+       was granted twice in a cycle with one return path; a response was
+       lost and its lane hung.
+     - high
+     - Two return paths per port with sequence numbers, reorder buffer in
+       the pipe.
+     - ``xbar`` run; model check of two grants to one port
+   * - R2
+     - Arbitration after the distribution register re-presented a
+       just-granted entry, so the lookahead served twice or fell to one
+       candidate (82% service, under the throughput target).
+     - high
+     - Four oldest entries in the distribution register, previous grants
+       broadcast and masked, sequence numbers on requests.
+     - crossbar model on the workload; ``workload`` run
+   * - R3
+     - With frames back to back no lane is idle, so a commit "while idle"
+       never applied or landed mid-frame, and the next frame's first block
+       was judged against the old frame's rows.
+     - high
+     - Frame-start bit in the header; the dispatcher holds that block,
+       applies the commit and restarts the window; ``di_sof`` waits.
+     - ``frames`` run (two frames, ``di_sof`` early and late)
+   * - R4
+     - During a pause of the block stream nothing was reserved, the
+       loader evicted rows the next in-order blocks needed, and they were
+       flagged.
+     - high
+     - Reservation from header capture; ``release_row`` holds at the last
+       captured ``v_lo`` when nothing is reserved.
+     - ``window`` run (1,000-cycle block pause)
+   * - R5
+     - A block was admitted against a stale ``rows_loaded`` while its
+       ``v_lo`` row was being overwritten, and read new depth without an
+       error.
+     - high
+     - Loader overwrites row ``r`` only when ``r < release_row``;
+       admission needs ``v_lo >= release_row``; both decided in the
+       dispatcher.
+     - ``window`` run (out-of-order block on a reloaded row)
+   * - R6
+     - Reservations ended at the last SRAM read, before the last depth
+       requests reached the banks, so rows still in use were overwritten.
+     - high
+     - Reservation ends when the last depth response reaches the lane.
+     - ``window`` run (blocks at the window edge, depth leading)
+   * - R7
+     - After a ``clk`` reset alone blocks were accepted with reset-value
+       intrinsics and integrated without an error.
+     - medium
+     - Active set invalid after the reset; ``bi_ready`` and ``di_ready``
+       low until a commit; commit and status answer SLVERR in reset.
+     - ``reset_clk`` run
+   * - R8
+     - An ``aclk`` reset alone lost errors raised in ``clk``, and one-cycle
+       strobes were missed on every second edge.
+     - medium
+     - Sticky bits and counters in ``clk``, mirrored in ``aclk``; levels or
+       two-cycle holds between the clocks.
+     - ``reset_aclk`` run
+   * - R9
+     - Under plain valid/ready one lane waiting for admission held a beat
+       and stopped all four lanes.
+     - medium
+     - Per-lane ready, with the source presenting a lane's beat only while
+       its ready is high; per-lane skid entries.
+     - ``lanes`` run (one lane held 1,500 cycles)
+   * - R10
+     - Each block paid a load restart and an admission round trip.
+     - medium
+     - Load buffer at the lane pins pre-stages the next block; admission
+       asked at header capture.
+     - ``workload`` run (per-lane idle cycles printed)
+   * - R11
+     - The loss budget left out the admission round trip.
+     - medium
+     - Removed by R10; the budget lists every loss and needs 92% service
+       per port.
+     - crossbar model; ``workload`` run
+   * - R12
+     - The lanes, hub and strips did not fit the die, and the west lanes
+       overlapped the keep-out.
+     - medium
+     - Die formula with strips, hub and channels; the keep-out lies in the
+       hub by construction.
+     - floorplan check script in CI
+   * - R13
+     - The 65% top share on partition ports seemed to leave no room for a
+       partition's clock insertion.
+     - medium
+     - None needed: budgets count from the mean clock arrival at the
+       registers, and the top balances its stations within 120 ps.
+     - standalone partition runs; flat timing skew report
+   * - R14
+     - The plan said only out-of-order blocks wait for admission, which
+       R4 to R6 showed false.
+     - medium
+     - Interlock rewritten.
+     - the runs of R4 to R6
+   * - S1
+     - A 512 x 480 frame whose last block spans rows 300 to 340 stops the
+       loader at row 363. At the next frame start the depth stream still
+       carries old rows 364 to 479, which the loader would store as new
+       row 0, or wait on for ever.
+     - high
+     - After a window restart the loader discards beats until ``di_sof``,
+       and only that beat starts row 0.
+     - ``frames`` run (case with old rows left unread)
+   * - S2
+     - The commit was applied at the last depth response of the old frame,
+       about ten cycles before the back end finished its last voxels, so
+       they were truncated and weighted with the next frame's values.
+     - high
+     - The frame-start hold waits until every earlier block has written
+       back its last voxel (``adm_wb``); rows are still released at the
+       last depth response.
+     - ``frames`` run (commit changing truncation and weights)
+   * - S3
+     - A, B, C in one lane with rows 10-20, 100-120, 12-30 and R = 64: C
+       holds ``release_row`` at 12, so B's row 120 is never loaded, and B
+       waits for C, which is behind it. The engine hangs.
+     - high
+     - At capture a block is also flagged when ``v_lo + R <= v_hi`` of an
+       earlier reserved block that is not flagged.
+     - ``window`` run (case A, B, C); model check
+   * - S4
+     - With the per-lane ready the source passed a frame-start block on a
+       full lane and sent an old-frame block after it, which was then
+       integrated with the new pose and depth without an error.
+     - high
+     - The interface specification requires a frame-start header after
+       every header of the previous frame and before any other header of
+       its own frame. The testbench source asserts it.
+     - assertion in every testbench run
+   * - S5
+     - A, B, C with rows 10-30, 20-40, 15-35 in three lanes: after all end,
+       ``release_row`` fell back from 20 to C's 15 while rows 64 to 83 had
+       already replaced ring rows 0 to 19, so a later block D (16-30) read
+       wrong depth.
+     - high
+     - With nothing reserved ``release_row`` keeps its last value, so it
+       never decreases within a frame.
+     - ``window`` run (case A, B, C, D)
+   * - S6
+     - A frame-start block captured before the restart was checked against
+       the old frame's ``release_row`` and flagged on every later frame.
+     - high
+     - The frame-start header is captured only after the restart, with
+       ``release_row`` and ``rows_loaded`` at 0.
+     - ``frames`` run
+   * - S7
+     - An error-flagged block waited for admission on rows it never reads,
+       and a block whose voxels are all skipped never reported its last
+       response, so both held the window for ever.
+     - high
+     - Flagged blocks are admitted at once; ``adm_done`` is the last voxel
+       leaving the reorder stage, with or without depth.
+     - ``window`` run (flagged span, block outside the frame)
+   * - S8
+     - Nothing tied a depth frame to a block frame, so a block stream that
+       skipped frames integrated stale depth.
+     - medium
+     - Source rule: the depth stream carries exactly the frames that the
+       block stream integrates, in order.
+     - source assertion in the testbench
+   * - S9
+     - With a registered ready and 330 ps of port budget, the source could
+       not see ``bi_ready`` in time to decide the same cycle's beat.
+     - high
+     - ``bi_ready[k]`` is a permission for the next cycle; every presented
+       beat transfers.
+     - every testbench run; ``lanes`` run
+   * - S10
+     - The kit's SRAM models OR a write into the old word, so reused
+       addresses read corrupted data in simulation.
+     - high
+     - The project's own models replace the word; the design holds read
+       data itself, since the macro output is unknown after a cycle without
+       an access.
+     - every testbench run
+   * - S11
+     - If grants applied only to fully loaded blocks, each block lost four
+       cycles to the grant round trip and the figure fell to about 864.
+     - high
+     - A grant may arrive before any word of its block; the lane counts
+       grants.
+     - ``workload`` run (figure and idle cycles)
+   * - S12
+     - Read literally, a port re-presented its two just-granted entries,
+       which the banks masked, so it served at most one a cycle (86%).
+     - medium
+     - The two presented entries are chosen after masking, from all four.
+     - crossbar model; ``xbar`` run
+   * - S13
+     - Shadow writes and a second commit during the 20-cycle broadcast gave
+       a mixed pose or a lost commit, and the restart could reach the
+       loader before the ``FRAME`` word.
+     - medium
+     - One-cycle snapshot of the shadow set, only the consumed commit
+       cleared, and the order broadcast, restart, capture.
+     - ``frames`` run (shadow write and commit during the apply)
+   * - S14
+     - A second commit before the first block changed ``FRAME`` under a
+       window already being loaded.
+     - medium
+     - Every frame-start block restarts the window, the first after a reset
+       too; the loader holds the first ``di_sof`` until then.
+     - ``reset_clk`` and ``frames`` runs
+   * - S15
+     - ``di_ready`` was said to fall at a ``di_sof`` beat, which a
+       registered ready cannot do.
+     - medium
+     - The top holds the ``di_sof`` beat and those behind it; ``di_ready``
+       falls once its buffer is full, and no beat is lost.
+     - ``frames`` run
+   * - S16
+     - The 65% and 35% port shares fill the period, so 80 ps of legal skew
+       failed flat timing with both levels closed.
+     - medium
+     - The top keeps 60 ps of its 481.5 ps for skew between port
+       registers; hold closes against 0 ps.
+     - flat timing script (skew and slack between partitions)
+   * - S17
+     - A clear held for two ``clk`` cycles could erase an error raised in
+       the second.
+     - medium
+     - The clear acts in exactly one ``clk`` cycle, and an error in that
+       cycle wins.
+     - ``reset_aclk`` run (error on each phase against a clear)
+   * - S18
+     - Writes to read-only registers, address bits 1:0, reserved bits and
+       several reset-time accesses had no stated outcome.
+     - medium
+     - Stated in the register map.
+     - ``axi`` run
+   * - S19
+     - The SLVERR window around a ``clk`` reset depended on unstated
+       synchronizer and mirror depths.
+     - medium
+     - Window bounded (in reset from 8 cycles after ``rst_n`` falls to 16
+       after it rises), mirrors within 4 ``aclk`` cycles, stream rules
+       after a reset.
+     - ``reset_clk`` and ``axi`` runs
+   * - S20
+     - The budget left out the depth stream: a 512 x 480 frame used to row
+       479 needs at least 31,262 cycles.
+     - medium
+     - Depth-stream bound added to the budget; the workload frame is
+       512 x 384.
+     - ``workload`` run
+   * - S21
+     - ``FRAME_W`` of 600 passed the skip test but wrapped the 9-bit
+       column.
+     - medium
+     - Supported ranges stated for ``FRAME_W`` and ``FRAME_H``.
+     - none: unsupported values are not tested
+   * - S22
+     - The drawing shows ``u_csr`` beside ``u_depth`` but the die formula
+       had no room for it at 40,000 depth cells.
+     - low
+     - ``h_depth`` is chosen so that ``u_depth``, ``u_csr``, a channel and
+       the east strip fit the north band.
+     - floorplan check script
+   * - S23
+     - ``TRUNC_RCP`` range and sign were not stated.
+     - low
+     - Unsigned, with ``TRUNC`` from 1 mm.
+     - ``random`` runs

@@ -1,0 +1,367 @@
+Cichlid-TSDF plan
+=================
+
+Cichlid-TSDF is the TSDF voxel integration engine of an XR headset SoC. It
+fuses each depth frame into a voxel volume kept in system memory as 8x8x8
+blocks of 32-bit voxels (16-bit TSDF, 16-bit weight). Blocks stream in on
+the west edge, are integrated by four identical lanes against a window of
+the depth frame held in a depth partition, and stream out again on the west
+edge. The engine is built in ASAP7 at 1.35 GHz, about 320,000 cells and 32
+SRAM macros as placed, in three levels: two hardened partitions and the top.
+The ports, registers and the exact arithmetic are given in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - SRAMs
+     - cells (estimate)
+     - routing layers
+   * - lane
+     - ``tsdf_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - 4 x ``fakeram_256x64``
+     - 65,000
+     - M1 to M5
+   * - depth partition
+     - ``tsdf_depth``
+     - 1 (``u_depth``)
+     - 16 x ``fakeram_256x128``
+     - 30,000 to 40,000
+     - M1 to M6
+   * - top
+     - ``tsdf_top``
+     - 1
+     - none
+     - 28,000
+     - M1 to M7, power on M8 and M9
+
+Data flow and rates
+-------------------
+
+Peak rate is 8 voxels per cycle: four lanes of two voxel pipes, one voxel
+per pipe per cycle. A lane takes 256 cycles per block, so the engine
+completes one block every 64 cycles and each block stream moves one
+256-bit beat per cycle. A lane writes its load SRAM 64 bits per cycle, so
+it takes one beat every four cycles, and the input stream interleaves four
+blocks beat by beat. Each beat names its lane, and ``bi_ready[k]`` is a
+registered per-lane permission for the next cycle, so a lane that waits
+never stalls the others and the source acts only on registered values. This
+departs from plain valid/ready, which would let one waiting lane hold a beat
+and stop all four.
+
+The size parameter is ``PIPES``, voxel pipes per lane, 2 by default and
+accepted from 1 to 2. The top never overrides it. At 1 a lane reads a word
+every two cycles and the rate halves.
+
+Lane
+----
+
+Each lane holds four 256x64 SRAMs. Two alternate between loading and
+reading, and two between writing back and draining. A block is read only
+once it is fully loaded and admitted. The write-back of a block ends a pipe
+latency after its last read, so the write and drain roles swap on their own
+event. An 8-word load buffer at the lane's pins holds the first words of
+the next block, so its load starts in the cycle after the last read and the
+lane runs without a bubble between blocks.
+
+- ``lane_setup`` computes the homogeneous block origin and the three
+  increments during the load of each block, with one shared pipelined
+  multiplier, since it has 256 cycles.
+- ``voxel_pipe`` (``PIPES`` copies) steps the position by exact additions,
+  forms the reciprocal of depth, projects to a pixel, issues a depth read
+  with a sequence number, reorders responses, truncates and applies the
+  weighted running average.
+- ``lane_pair`` joins the pipes' results into one word, because the macro
+  has no write mask. ``lane_ctrl`` sequences the roles and ``lane_cfg``
+  holds the lane's copy of the active configuration.
+
+Depth partition
+---------------
+
+The window is a ring of image rows of the 16-bit depth frame: 64 rows of up
+to 512 pixels, or 128 rows of up to 256 pixels (32,768 pixels either way).
+A bank word holds one tile of eight horizontally adjacent pixels, so 4,096
+tiles fill 16 banks of 256 words. With ring row ``r = v mod R`` and tile
+column ``c = u >> 3``, the tile goes to bank
+``(c[3:0] + 8 r + 8 c[5:4]) mod 16``, which is
+``{c[3] ^ c[4] ^ r[0], c[2:0]}``, at word ``{r, c[5:4]}`` (``{r, c[4]}``
+with 128 rows). Horizontally and vertically adjacent tiles fall in
+different banks.
+
+Each of the eight read ports (one per voxel pipe) queues up to 16 requests.
+A distribution register holds the port's four oldest unserved entries, and
+the port presents its two oldest to the banks in every cycle. Entries
+granted in the previous cycle are masked by a grant broadcast, which takes
+one crossing per cycle, so the loop from grant to the next presentation
+never crosses the partition twice in one stage. Each bank arbitrates on its
+own and serves every presented candidate whose word equals the winner's
+with the same read. A port's oldest presented entry goes ahead of second
+entries, then the older entry wins, and remaining ties go to a port
+priority that rotates every cycle. A port can win two banks, or have both
+entries in one word, so it has two return paths. The loader writes at the
+lowest priority: any of its 8 buffered beats whose bank has no read
+candidate may be written, and its oldest beat wins once it has lost 8
+cycles to reads.
+
+Depth window interlock and frames
+---------------------------------
+
+Admission and release of rows are both decided in the dispatcher, so stale
+status can only make the loader or a lane wait. Each block header carries
+its projected row span ``[v_lo, v_hi]``. A block is reserved from the
+capture of its header until its last depth response reaches its lane.
+``release_row`` is the lowest ``v_lo`` among reserved blocks that are not
+error-flagged. The loader may overwrite row ``r`` only when
+``r < release_row``, and a block is admitted when ``v_hi < rows_loaded``.
+
+A block is error-flagged at capture, and written back unchanged, when its
+``v_lo`` is below ``release_row``, when its span does not fit the window or
+the frame, or when an earlier reserved block reaches ``R`` rows or more
+beyond its ``v_lo``. The last rule keeps the deadlock argument true for
+legal out-of-order blocks: the oldest reserved block can always load its
+rows, because every younger block's ``v_lo`` lies less than ``R`` rows
+below its ``v_hi`` and its own span is under ``R``, and so it always
+completes.
+
+A frame-start block is held before its load, and no other header is
+taken, until every earlier block has written back its last voxel. Then the
+pending commit is applied, the window restarts and the held block goes
+ahead. Waiting for the write-back, and not only for the last depth
+response, keeps the last voxels of a frame on their own truncation and
+weights, because the back end reads them about ten cycles after the
+response. After a restart the loader discards the old frame's remaining
+beats until ``di_sof``. The source must send a frame-start header after
+every header of the previous frame and before any other header of its own
+frame.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock, 740.7 ps. ``aclk`` is the AXI4-Lite clock,
+1481.4 ps, divided from ``clk`` in the SoC and delivered phase-aligned on
+its own port. The two are synchronous, crossings between them are timed
+paths, and every signal between them is a level or is held for two ``clk``
+cycles. Both clocks enter side by side at the south end of the hub.
+
+``rst_n`` and ``aresetn`` are asynchronous at the pins. Each passes a
+two-flop synchronizer in its own domain and then a registered distribution
+tree. All other flops reset synchronously, because ASAP7 scan flops have no
+asynchronous reset. The minimum low times (32 ``clk`` and 16 ``aclk``
+cycles) cover the synchronizer, the distribution depth and a two-cycle
+level crossing with margin.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5 ns and
+``scan_en`` is 1. Each lane and ``u_depth`` has four chains and the top has
+four (three on ``clk``, one on ``aclk``), 24 in all. Chains never mix
+clocks. Clock gates wrap ``ICGx1_ASAP7_75t_R`` with the test enable tied to
+``scan_en``.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle whose topology follows the data flow and the
+thermal monitor keep-out.
+
+.. code-block:: text
+
+    north edge: s_axi_*, irq
+    +------+----------------------------------------------+-+
+    | CSR  |  u_depth: 16 x 256x128 in one row, north      | |
+    | aclk |  crossbar and return logic along its south    |E| <- di_*
+    +------+---------------------+----+-------------------+ |
+    |W     u_lane1 (R0)          |    |  u_lane3 (MY)      | |
+    |                            | H  |                    | |
+    |---------------------------[ K  ]--------------------| |
+    |W     u_lane0 (R0)          | U  |  u_lane2 (MY)      | |
+    |                            | B  |                    | |
+    +----------------------------+----+--------------------+-+
+     W: bi_*, bo_*      south: clocks, resets, scan at the hub
+
+Sizes follow from synthesis:
+
+- lane area ``A_lane = (cell area + 4 x 702.2 um2) / 0.64``;
+- depth area ``A_depth = (cell area + 16 x 1404.5 um2) / 0.60``;
+- die ``W = 2 x (12 + w_lane) + 48`` and ``H = 2 x h_lane + 12 + 12 + h_depth``
+  (a 12 um channel between the lane rows and one below ``u_depth``), with
+  ``W = 1.5 H``.
+
+With the estimates (0.15 um2 a cell) a lane is 19,620 um2 and ``u_depth``
+45,000 um2. ``u_depth`` and ``u_csr`` share the north band, with the east
+strip and a 12 um channel beside them, so ``w_depth <= W - 12 - 12 - w_csr``
+with ``w_csr`` about 30 um; ``h_depth`` is chosen to meet it, and it is at
+least 105 um (one macro row of 84 um plus its logic). With 105 um the two
+conditions give ``w_lane = 1.5 h_lane + 60.75`` and
+``w_lane x h_lane = 19,620``, so ``h_lane = 95.9`` um, ``w_lane = 204.6`` um
+and the die is 481.2 x 320.8 um. The outline is fixed at RTL freeze from
+these formulas with measured areas.
+
+The keep-out is 40 x 40 um centred at ``(W/2, H/3)``, with a 2 um halo, so
+a 44 x 44 um blockage for cells and for M1 to M4. With the estimates its
+centre is at (240.6, 106.9) um. The hub spans ``W/2 +- 24`` um, so the
+blockage leaves 2 um of hub on each side, and ``H/3`` falls in the channel
+between the lane rows (95.9 to 107.9 um). The hub is a logic region, not a
+plain channel. Every other gap between partitions is a plain channel of at
+most 12 um.
+
+All lane pins are on the inner edge on M4. ``u_lane0`` and ``u_lane1`` sit
+at R0 and ``u_lane2`` and ``u_lane3`` are mirrored (MY), so all four present
+the same pins to the hub at the same distance. ``u_depth`` keeps its
+macros in one row along its north edge, its request and response pins at
+the centre of its south edge and its load pins at its east end.
+
+Power
+-----
+
+The top grid is M8 and M9 straps over the whole die, fed from bumps at
+50 um pitch for each rail (16 um pads on M9), which are the top's
+power sources. A lane's grid ends on M5 and ``u_depth``'s on M6, with their
+supply pins there. The 3% static IR drop limit of each rail is shared as
+2.0% at the top (bumps to partition pins and top cells) and 1.0% inside
+each partition, since the drops add. SRAMs are modelled at 4 mW
+(``fakeram_256x64``) and 7 mW (``fakeram_256x128``).
+
+Timing budgets
+--------------
+
+The slow corner is SS 0.63 V 100 C and the fast corner FF, with 5% OCV
+derate on cells and nets and 10% on the SRAMs, which have a typical view
+only. Setup uncertainty is 22 ps and hold 8 ps. A stage has 740.7 ps; about
+50 ps of clock-to-output, 25 ps of setup, the 22 ps uncertainty and about
+35 ps of derate leave about 600 ps of logic and wire.
+
+Depth round trip, conflict-free, from a lane's request register to its
+response register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register reached
+   * - 1
+     - top station, request
+   * - 2
+     - ``u_depth`` input register
+   * - 3 to 7
+     - distribution, bank request, SRAM access, SRAM output, ``u_depth``
+       output register
+   * - 8
+     - top station, response
+   * - 9
+     - lane response register
+
+The distribution register is the one stage beyond the minimum and pays for
+``u_depth``'s width. Every lane uses the same path length in cycles.
+
+Partition ports are registered at the pin, so each partition closes
+standalone with 65% of the period (481.5 ps) as the external delay on every
+port, which leaves 259 ps for its register and pin wire. Of the 481.5 ps the
+top keeps 60 ps for clock skew between the two port registers, so its own
+wire and station path has 421 ps. Hold is closed inside each partition
+against an external minimum delay of 0 ps. One set holds for all four lane
+placements, mirrored or not, and another for ``u_depth``. Budgets count from the mean
+clock arrival at the registers. The top's tree balances its stations to the
+partitions' register arrivals, and registers at communicating ports of
+different partitions stay within 120 ps of each other.
+
+Top ports: block streams 330 ps of input and output delay, depth stream
+400 ps, AXI4-Lite and ``irq`` 590 ps of the 1481.4 ps ``aclk`` period, scan
+ports 1.5 ns in shift mode. SLVT is at most 35% of cells at every level.
+
+Throughput
+----------
+
+The sustained workload is a synthetic scene of 400 blocks issued in
+projection order, with the depth frame streamed from the same start. The
+figure is ``1000 x 400 x 64 / cycles``, from the first beat accepted on
+either input to the last beat of the output, and must be at least 875, so
+at most 29,257 cycles for 25,600 cycles of work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loss
+     - cycles
+   * - pipeline fill and drain
+     - about 770
+   * - first rows of the frame before the first admission (12 rows of 64 beats)
+     - about 770
+   * - block turnaround in a lane
+     - 0
+   * - bank conflicts and loader writes
+     - at most 2,100
+
+The 2,100 cycles of conflicts over 25,600 cycles require each port to be
+served in at least 92% of cycles. The depth stream also bounds the figure:
+row ``v`` is loaded no earlier than ``64 (v + 1)`` cycles after the first
+depth beat of a 512-pixel frame, and the last block still needs about 540
+cycles of read, pipe and drain. The workload therefore uses a 512 x 384
+frame, whose last row is loaded after about 24,600 cycles, inside the
+limit. A frame used down to row 479 could not reach 875.
+
+Crossbar model results
+----------------------
+
+The reference model's cycle-level crossbar decided the hash and the
+arbitration on the sustained workload (a tilted plane with relief at 1.3 to
+1.7 m, 6 mm voxels, 400 blocks sorted by ``v_lo`` down to row 325 of a
+512 x 384 frame). With the first mapping, bank ``(c + 4r) mod 16`` and
+plain oldest-first arbitration, the worst port was served in 87.6% of its
+pending cycles, under the 94% that the plan asks of the model. Most lost
+grants were between lanes two blocks apart, whose words were 4 tiles and
+one row apart and shared a bank. The new hash separates them, and the
+arbitration and loader rules above recover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (model, ``model/run_workload.py``)
+     - first mapping
+     - final mapping
+   * - worst port service, cycles served of cycles pending
+     - 87.61%
+     - 94.76%
+   * - mean port service
+     - 91.3%
+     - 95.35%
+   * - cycles with a bank conflict
+     - 9,449
+     - 5,660
+   * - loader cycles lost to reads
+     - 4,679
+     - 59
+   * - cycles, first input beat to last output beat
+     - 26,252
+     - 26,251
+   * - throughput figure
+     - 975.2
+     - 975.2
+
+The figure does not move with the hash on this scene: two return paths and
+16-entry queues absorb the conflicts, and the one-beat-per-cycle streams
+set the pace. The service margin is thin and depends on the scene. On four
+other generated scenes the worst port ranged from 90.6% (9 mm voxels) to
+94.9%. The model leaves out AXI, resets, commits and output back-pressure,
+and its lane latencies are estimates.
+
+Verification and sign-off
+-------------------------
+
+The interface specification and the reference model come before the RTL.
+Simulation uses the project's own SRAM models, whose write replaces the
+word, because the kit's models OR the new data into the old.
+The model computes the voxel arithmetic bit for bit and models the
+crossbar cycle by cycle, and it decides the tiling, hash and arbitration
+on the workload. The self-checking top-level testbench is written from the
+interface specification by an author other than the RTL's, with its own
+implementation of the arithmetic. Its workload run prints the throughput
+figure and gives the activity for power.
+
+The sign-off command checks each level; the project's own scripts cover the
+scan shift through every chain, a four-state reset check, flat timing across
+both levels with the skew between partitions' port registers, the SLVT
+share, utilization, channel widths, keep-out, pin sides, macro orientation
+and routing layers.
