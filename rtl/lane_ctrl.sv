@@ -137,7 +137,6 @@ module lane_ctrl
   logic [7:0]                  read_count;
   logic [2:0]                  grants;
   logic [1:0]                  open_blocks;   // read started, not yet written back
-  logic [1:0]                  read_seq;      // blocks whose read has started, modulo 4
   logic                        feed_space;
   logic                        read_start_ok;
   logic                        read_issue;
@@ -158,7 +157,6 @@ module lane_ctrl
       read_count  <= '0;
       grants      <= '0;
       open_blocks <= '0;
-      read_seq    <= '0;
     end else begin
       if (read_issue) begin
         read_count <= read_count + 1'b1;
@@ -169,8 +167,6 @@ module lane_ctrl
           reading <= 1'b1;
         end
       end
-      if (read_start)
-        read_seq <= read_seq + 1'b1;
       grants <= grants + 3'(adm_grant) - 3'(read_start);
       open_blocks <= open_blocks + 2'(read_start) - 2'(back_end);
     end
@@ -224,6 +220,56 @@ module lane_ctrl
 
   assign return_word = return2_buf ? sram_rdata[1] : sram_rdata[0];
 
+  // BLOCK PARAMETERS
+  // The pipes capture the block fields with their first voxel, and they are
+  // driven from the setup and header buffer of the block whose read started
+  // last. A pipe takes its first voxel of a block before the last word of
+  // that block is read, since the feed credits keep the reads at most four
+  // words ahead, so before the next read start. The buffer is rewritten only
+  // by the setup of the block after next, which starts after that last read.
+  // The select has a register of its own, apart from read_buf, because it
+  // drives every bit of the parameters.
+  logic param_buf;
+
+  always_ff @(posedge clk) begin
+    if (read_start)
+      param_buf <= read_buf;
+  end
+
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_params
+    for (genvar comp = 0; comp < 3; comp++) begin : g_comp
+      assign in_stx[pipe][comp] = set_inc[param_buf][0][comp] << (PIPES - 1);
+      assign in_sty[pipe][comp] = set_inc[param_buf][1][comp];
+      assign in_stz[pipe][comp] = set_inc[param_buf][2][comp];
+    end
+    assign in_v_lo[pipe] = block_head[param_buf][HDR_VLO +: ROW_W];
+    assign in_v_hi[pipe] = block_head[param_buf][HDR_VHI +: ROW_W];
+    assign in_err[pipe]  = block_head[param_buf][HDR_FLAG];
+  end
+
+  assign in_org[0] = set_org[param_buf];
+
+  // The origin of the second pipe is one step along x from the block origin.
+  // Both buffers have their own adder, so that the select only reaches the
+  // register that is loaded at the read start.
+  if (PIPES == 2) begin : g_second
+    logic [1:0][2:0][POS_W-1:0] step_org;
+    logic [2:0][POS_W-1:0]      second_org;
+
+    always_comb begin
+      for (int index = 0; index < 2; index++)
+        for (int comp = 0; comp < 3; comp++)
+          step_org[index][comp] = set_org[index][comp] + set_inc[index][0][comp];
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_start)
+        second_org <= step_org[read_buf];
+    end
+
+    assign in_org[1] = second_org;
+  end
+
   // PIPE FEED
   logic [PIPES-1:0]              queue_empty;
   logic [PIPES-1:0]              queue_pop;
@@ -235,11 +281,6 @@ module lane_ctrl
 
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_feed
     logic [2:0] feed_credit;    // queue entries not yet claimed by a read
-    logic [1:0] want_block;     // block whose parameters are loaded next, modulo 4
-    logic       params_ok;
-    logic       block_end;
-    logic       load_params;
-    logic       load_set;
     logic       unused_queue_full;   // the feed credits keep it from filling
 
     lane_fifo #(
@@ -256,7 +297,7 @@ module lane_ctrl
       .full      (unused_queue_full)
     );
 
-    assign in_valid[pipe] = !queue_empty[pipe] && params_ok;
+    assign in_valid[pipe] = !queue_empty[pipe];
     assign take[pipe] = in_valid[pipe] && in_ready[pipe];
 
     if (PIPES == 1) begin : g_half
@@ -289,44 +330,6 @@ module lane_ctrl
     end
 
     assign feed_ok[pipe] = feed_credit != '0;
-
-    // BLOCK PARAMETERS
-    // The parameters change only between the last voxel of one block and the
-    // first of the next, and are loaded once the next block has started reading.
-    // The buffer to load from comes from a register, so that the ready of the
-    // pipe only reaches the load enable.
-    assign block_end = take[pipe] && in_last[pipe];
-    assign load_params = want_block != read_seq && (!params_ok || block_end);
-    assign load_set = want_block[0];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        want_block <= '0;
-        params_ok  <= 1'b0;
-      end else if (load_params) begin
-        want_block <= want_block + 1'b1;
-        params_ok  <= 1'b1;
-      end else if (block_end) begin
-        params_ok <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load_params) begin
-        for (int comp = 0; comp < 3; comp++) begin
-          if (pipe == 0)
-            in_org[pipe][comp] <= set_org[load_set][comp];
-          else
-            in_org[pipe][comp] <= set_org[load_set][comp] + set_inc[load_set][0][comp];
-          in_stx[pipe][comp] <= set_inc[load_set][0][comp] << (PIPES - 1);
-          in_sty[pipe][comp] <= set_inc[load_set][1][comp];
-          in_stz[pipe][comp] <= set_inc[load_set][2][comp];
-        end
-        in_v_lo[pipe] <= block_head[load_set][HDR_VLO +: ROW_W];
-        in_v_hi[pipe] <= block_head[load_set][HDR_VHI +: ROW_W];
-        in_err[pipe]  <= block_head[load_set][HDR_FLAG];
-      end
-    end
 
     // PIPE CLOCK
     // The gate stays open while the pipe holds a block, while any of its

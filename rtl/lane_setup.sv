@@ -63,6 +63,15 @@ module lane_setup
   logic       signed_digit;
 
   // STAGES
+  logic                    valid0;
+  logic                    first0;
+  logic                    shift0;
+  logic                    last0;
+  logic                    signed0;
+  logic [2:0]              digit0;
+  logic [3:0]              asel0;
+  logic [3:0]              bsel0;
+  logic [3:0]              dest0;
   logic                    valid1;
   logic                    first1;
   logic                    shift1;
@@ -87,11 +96,14 @@ module lane_setup
   logic                    valid4;
   logic                    last4;
   logic [3:0]              dest4;
-  logic [63:0]             acc;
+  logic [63:0]             acc_sum;
+  logic [63:0]             acc_carry;
   logic                    valid5;
   logic [3:0]              dest5;
   logic [63:0]             result;   // keeps the destination fan-out off the accumulator
-  logic [63:0]             acc_base;
+  logic [63:0]             base_sum;
+  logic [63:0]             base_carry;
+  logic [63:0]             addend;
 
   logic signed [32:0]      source_a [16];
   logic [POS_W-1:0]        source_b [16];
@@ -100,7 +112,7 @@ module lane_setup
   logic signed [3:0]       digit_lo;
 
   // CLOCK GATE
-  assign busy = run | valid1 | valid2 | valid3 | valid4 | valid5;
+  assign busy = run | valid0 | valid1 | valid2 | valid3 | valid4 | valid5;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -208,6 +220,27 @@ module lane_setup
     end
   end
 
+  // DECODE REGISTER
+  // The decoded step is registered ahead of the operand selection, which
+  // keeps the sequencer state out of the wide multiplexers.
+  always_ff @(posedge setup_clk) begin
+    if (!rst_n)
+      valid0 <= 1'b0;
+    else
+      valid0 <= run;
+  end
+
+  always_ff @(posedge setup_clk) begin
+    first0 <= first;
+    shift0 <= shift;
+    last0 <= step_last;
+    signed0 <= signed_digit;
+    digit0 <= digit;
+    asel0 <= asel;
+    bsel0 <= bsel;
+    dest0 <= dest;
+  end
+
   // OPERANDS
   always_comb begin
     for (int source = 0; source < 9; source++)
@@ -226,24 +259,24 @@ module lane_setup
     for (int source = 0; source < 9; source++)
       source_b[6 + source] = {{(POS_W-32){rot[source][31]}}, rot[source]};
     source_b[15] = POS_W'(1);
-    selected_b = source_b[bsel];
+    selected_b = source_b[bsel0];
   end
 
   always_ff @(posedge setup_clk) begin
     if (!rst_n)
       valid1 <= 1'b0;
     else
-      valid1 <= run;
+      valid1 <= valid0;
   end
 
   always_ff @(posedge setup_clk) begin
-    first1 <= first;
-    shift1 <= shift;
-    last1 <= step_last;
-    dest1 <= dest;
-    operand_a <= source_a[asel];
-    operand_b <= selected_b[6*digit +: 6];
-    operand_b_ext <= signed_digit & selected_b[6*digit+5];
+    first1 <= first0;
+    shift1 <= shift0;
+    last1 <= last0;
+    dest1 <= dest0;
+    operand_a <= source_a[asel0];
+    operand_b <= selected_b[6*digit0 +: 6];
+    operand_b_ext <= signed0 & selected_b[6*digit0+5];
   end
 
   // PRODUCTS
@@ -267,7 +300,7 @@ module lane_setup
   end
 
   // The two halves are summed in a stage of their own, which leaves the
-  // accumulator loop a single carry chain.
+  // accumulator loop a single compressor row.
   always_ff @(posedge setup_clk) begin
     if (!rst_n)
       valid3 <= 1'b0;
@@ -284,14 +317,23 @@ module lane_setup
   end
 
   // ACCUMULATOR
+  // The accumulator is kept as a sum and a carry word, so the loop has no
+  // carry chain. The shift applies to both words alike, and the two are added
+  // once the last digit of a term is in.
   always_comb begin
-    if (first3)
-      acc_base = '0;
-    else if (shift3)
-      acc_base = {acc[57:0], 6'h00};
-    else
-      acc_base = acc;
+    if (first3) begin
+      base_sum   = '0;
+      base_carry = '0;
+    end else if (shift3) begin
+      base_sum   = {acc_sum[57:0], 6'h00};
+      base_carry = {acc_carry[57:0], 6'h00};
+    end else begin
+      base_sum   = acc_sum;
+      base_carry = acc_carry;
+    end
   end
+
+  assign addend = {{24{product[39]}}, product};
 
   always_ff @(posedge setup_clk) begin
     if (!rst_n)
@@ -303,8 +345,10 @@ module lane_setup
   always_ff @(posedge setup_clk) begin
     last4 <= last3;
     dest4 <= dest3;
-    if (valid3)
-      acc <= acc_base + {{24{product[39]}}, product};
+    if (valid3) begin
+      acc_sum   <= base_sum ^ base_carry ^ addend;
+      acc_carry <= ((base_sum & base_carry) | (base_sum & addend) | (base_carry & addend)) << 1;
+    end
   end
 
   // RESULTS
@@ -318,7 +362,7 @@ module lane_setup
   always_ff @(posedge setup_clk) begin
     dest5 <= dest4;
     if (valid4 && last4)
-      result <= acc;
+      result <= acc_sum + acc_carry;
   end
 
   always_ff @(posedge setup_clk) begin

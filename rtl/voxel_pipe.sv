@@ -36,23 +36,29 @@ module voxel_pipe #(parameter int PIPES = 2) (
 
   localparam int ROW_VOXELS = 8 / PIPES;
   localparam int X_W        = $clog2(ROW_VOXELS);
-  localparam int CTX_DEPTH  = 48;   // 32 requests in flight and the projection stages
+  localparam int CTX_DEPTH  = 50;   // 32 requests in flight and the projection stages
   localparam int OUT_DEPTH  = 20;   // update stages and the result queue
 
   logic in_fire;
+
+  logic [9:0]  frame_w;
+  logic [31:0] trunc;
+  logic [31:0] trunc_rcp;
+  logic [15:0] w_obs;
+  logic [15:0] w_max;
 
   logic [X_W-1:0] x_count;
   logic [2:0]     y_count;
   logic [47:0] step_x [3];   // along x, for axes x, y, z
   logic [47:0] step_y [3];
   logic [47:0] step_z [3];
-  logic [47:0] row    [3];
-  logic [47:0] slice  [3];
-  logic [47:0] pos    [3];
+  logic [47:0] pos        [3];
   logic [47:0] pos_next   [3];
-  logic [47:0] row_next   [3];
-  logic [47:0] slice_next [3];
+  logic [47:0] next_row   [3];   // first voxel of the next row
+  logic [47:0] next_slice [3];   // first voxel of the next slice
   logic        row_end, slice_end;
+  logic        row_start, slice_start;   // pos holds the first voxel of a row or of a slice
+  logic        row_first, slice_first;
 
   logic        p0_valid;
   logic        p0_last;
@@ -73,15 +79,40 @@ module voxel_pipe #(parameter int PIPES = 2) (
 
   assign in_fire = in_valid && in_ready;
 
+  // CONFIGURATION COPY
+  // The pipe keeps its own copy of the configuration, to keep the fan-out of
+  // the lane registers off its multipliers. The configuration is stable while
+  // blocks are in flight, and every stage that reads it is at least one edge
+  // of the pipe clock behind the input, so the copy is never stale in use.
+  always_ff @(posedge clk) begin
+    frame_w   <= cfg_frame_w;
+    trunc     <= cfg_trunc;
+    trunc_rcp <= cfg_trunc_rcp;
+    w_obs     <= cfg_w_obs;
+    w_max     <= cfg_w_max;
+  end
+
   // STEPPING
-  assign row_end   = (x_count == X_W'(ROW_VOXELS - 1));
-  assign slice_end = row_end && (y_count == 3'd7);
+  // The first voxels of the next row and of the next slice are formed in the
+  // cycle after pos takes the first voxel of the current one, so the loop
+  // through pos has a single adder. The next row is at least three voxels
+  // away, and every voxel takes an edge of the pipe clock. The z axis loads
+  // while the counters point at a first voxel rather than in the cycle after
+  // it, which gives the same value and splits the enable fan-out.
+  assign row_end     = (x_count == X_W'(ROW_VOXELS - 1));
+  assign slice_end   = row_end && (y_count == 3'd7);
+  assign row_first   = (x_count == '0);
+  assign slice_first = row_first && (y_count == 3'd0);
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      slice_next[a] = slice[a] + step_z[a];
-      row_next[a]   = slice_end ? slice_next[a] : row[a] + step_y[a];
-      pos_next[a]   = row_end ? row_next[a] : pos[a] + step_x[a];
+      if (!row_end) begin
+        pos_next[a] = pos[a] + step_x[a];
+      end else if (slice_end) begin
+        pos_next[a] = next_slice[a];
+      end else begin
+        pos_next[a] = next_row[a];
+      end
     end
   end
 
@@ -93,8 +124,6 @@ module voxel_pipe #(parameter int PIPES = 2) (
         pos[0]     <= in_org_x;
         pos[1]     <= in_org_y;
         pos[2]     <= in_org_z;
-        row        <= '{in_org_x, in_org_y, in_org_z};
-        slice      <= '{in_org_x, in_org_y, in_org_z};
         step_x     <= '{in_stx_x, in_stx_y, in_stx_z};
         step_y     <= '{in_sty_x, in_sty_y, in_sty_z};
         step_z     <= '{in_stz_x, in_stz_y, in_stz_z};
@@ -103,23 +132,35 @@ module voxel_pipe #(parameter int PIPES = 2) (
         block_err  <= in_err;
       end else begin
         pos <= pos_next;
-        if (row_end) begin
-          row <= row_next;
-        end
-        if (slice_end) begin
-          slice <= slice_next;
-        end
       end
+    end
+    for (int a = 0; a < 2; a++) begin
+      if (row_start) begin
+        next_row[a] <= pos[a] + step_y[a];
+      end
+      if (slice_start) begin
+        next_slice[a] <= pos[a] + step_z[a];
+      end
+    end
+    if (row_first) begin
+      next_row[2] <= pos[2] + step_y[2];
+    end
+    if (slice_first) begin
+      next_slice[2] <= pos[2] + step_z[2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p0_valid <= 1'b0;
-      x_count  <= '0;
-      y_count  <= '0;
+      p0_valid    <= 1'b0;
+      x_count     <= '0;
+      y_count     <= '0;
+      row_start   <= 1'b0;
+      slice_start <= 1'b0;
     end else begin
-      p0_valid <= in_fire;
+      p0_valid    <= in_fire;
+      row_start   <= in_fire && (in_first || row_end);
+      slice_start <= in_fire && (in_first || slice_end);
       if (in_fire) begin
         if (in_first || row_end) begin
           x_count <= '0;
@@ -139,7 +180,7 @@ module voxel_pipe #(parameter int PIPES = 2) (
   voxel_project u_project (
     .clk         (clk),
     .rst_n       (rst_n),
-    .cfg_frame_w (cfg_frame_w),
+    .cfg_frame_w (frame_w),
     .in_valid    (p0_valid),
     .in_xh       (pos[0]),
     .in_yh       (pos[1]),
@@ -189,10 +230,10 @@ module voxel_pipe #(parameter int PIPES = 2) (
   voxel_update u_update (
     .clk           (clk),
     .rst_n         (rst_n),
-    .cfg_trunc     (cfg_trunc),
-    .cfg_trunc_rcp (cfg_trunc_rcp),
-    .cfg_w_obs     (cfg_w_obs),
-    .cfg_w_max     (cfg_w_max),
+    .cfg_trunc     (trunc),
+    .cfg_trunc_rcp (trunc_rcp),
+    .cfg_w_obs     (w_obs),
+    .cfg_w_max     (w_max),
     .in_valid      (ret_valid),
     .in_last       (ret_last),
     .in_voxel      (ret_voxel),

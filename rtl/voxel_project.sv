@@ -10,27 +10,27 @@ module voxel_project (
   input  logic [9:0]  in_v_lo,
   input  logic [9:0]  in_v_hi,
   input  logic        in_err,
-  output logic        out_valid,   // ten cycles after in_valid
+  output logic        out_valid,   // twelve cycles after in_valid
   output logic        out_need,
   output logic [8:0]  out_u,
   output logic [9:0]  out_v
 );
 
-  localparam int FIRST_MUL = 6;   // stage whose registers feed the multipliers
-  localparam int LAST      = 9;
+  localparam int FIRST_MUL = 8;   // stage whose registers feed the multipliers
+  localparam int LAST      = 11;
 
   logic        valid [1:LAST];
   logic        live  [1:LAST];
-  logic [3:0]  shift [1:8];
+  logic [3:0]  shift [1:10];
   logic [47:0] xh    [1:FIRST_MUL];
   logic [47:0] yh    [1:FIRST_MUL];
   logic [9:0]  v_lo  [1:LAST];
   logic [9:0]  v_hi  [1:LAST];
 
   logic [15:0] m1;
-  logic [17:0] r6;
-  logic signed [65:32] px8, py8;
-  logic signed [33:0]  a9, b9;
+  logic [17:0] r8;
+  logic signed [65:32] px10, py10;
+  logic signed [33:0]  a11, b11;
 
   logic        z_ok;
   logic [3:0]  lead_zeros;
@@ -61,7 +61,7 @@ module voxel_project (
   voxel_recip u_recip (
     .clk (clk),
     .m   (m1),
-    .r   (r6)
+    .r   (r8)
   );
 
   // SIDE DATA
@@ -77,7 +77,7 @@ module voxel_project (
       v_lo[s] <= v_lo[s-1];
       v_hi[s] <= v_hi[s-1];
     end
-    for (int s = 2; s <= 8; s++) begin
+    for (int s = 2; s <= 10; s++) begin
       shift[s] <= shift[s-1];
     end
     for (int s = 2; s <= FIRST_MUL; s++) begin
@@ -100,29 +100,29 @@ module voxel_project (
   end
 
   // PROJECTION PRODUCTS
-  voxel_mul #(.A_WIDTH(48), .B_WIDTH(18), .CHUNK(6), .DROP(32)) u_mul_x (
+  voxel_mul #(.A_WIDTH(48), .B_WIDTH(18), .CHUNK(10), .DROP(32)) u_mul_x (
     .clk (clk),
     .a   (xh[FIRST_MUL]),
-    .b   (r6),
-    .p   (px8)
+    .b   (r8),
+    .p   (px10)
   );
 
-  voxel_mul #(.A_WIDTH(48), .B_WIDTH(18), .CHUNK(6), .DROP(32)) u_mul_y (
+  voxel_mul #(.A_WIDTH(48), .B_WIDTH(18), .CHUNK(10), .DROP(32)) u_mul_y (
     .clk (clk),
     .a   (yh[FIRST_MUL]),
-    .b   (r6),
-    .p   (py8)
+    .b   (r8),
+    .p   (py10)
   );
 
   // SCALE TO HALF PIXELS
   always_ff @(posedge clk) begin
-    a9 <= px8 >>> shift[8];
-    b9 <= py8 >>> shift[8];
+    a11 <= px10 >>> shift[10];
+    b11 <= py10 >>> shift[10];
   end
 
   // ROUND AND TEST
-  assign u_wide = (a9 + 34'sd1) >>> 1;
-  assign v_wide = (b9 + 34'sd1) >>> 1;
+  assign u_wide = (a11 + 34'sd1) >>> 1;
+  assign v_wide = (b11 + 34'sd1) >>> 1;
   assign u_ok   = !u_wide[33] && (u_wide < signed'({24'd0, cfg_frame_w}));
   assign v_ok   = (v_wide >= signed'({24'd0, v_lo[LAST]})) && (v_wide <= signed'({24'd0, v_hi[LAST]}));
 

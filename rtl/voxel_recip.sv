@@ -2,7 +2,7 @@
 module voxel_recip (
   input  logic        clk,
   input  logic [15:0] m,      // 2^15 <= m < 2^16
-  output logic [17:0] r       // five cycles after m
+  output logic [17:0] r       // seven cycles after m
 );
 
   typedef logic [10:0] seed_table_t [256];
@@ -22,65 +22,86 @@ module voxel_recip (
 
   localparam seed_table_t SEED = seed_table();
 
-  logic        [15:0] m1, m2, m3, m4;
-  logic        [10:0] s1, s2, s3;
-  logic signed [19:0] e2;
-  logic        [12:0] e3;
-  logic signed [9:0]  q3;
-  logic        [17:0] y4;
-  logic        [17:0] rem4;
+  logic        [15:0] m1, m2, m3, m4, m5, m6;
+  logic        [10:0] s1, s2, s3, s4, s5;
+  logic signed [16:0] neg_m1;
+  logic signed [28:0] product3;
+  logic        [12:0] e4, e5, e6;
+  logic signed [9:0]  q5;
+  logic        [17:0] y6;
+  logic        [17:0] mq6;
+  logic        [17:0] rem;
 
-  logic        [27:0] ms;
-  logic signed [11:0] e_high;
-  logic signed [24:0] se;
   logic signed [17:0] e_scaled;
   logic signed [17:0] m_ext;
   logic signed [17:0] q_ext;
   logic signed [17:0] mq;
+  logic               unused_product_high;   // the error wraps at twenty bits
 
   // SEED
   always_ff @(posedge clk) begin
-    m1 <= m;
-    s1 <= SEED[m[14:7]];
+    m1     <= m;
+    s1     <= SEED[m[14:7]];
+    neg_m1 <= -signed'({1'b0, m});
   end
 
   // ERROR OF THE SEED
-  assign ms = m1 * {1'b1, s1};
+  // The error 2^27 - m * s is kept to twenty bits, where it equals -m * s.
+  voxel_mul #(.A_WIDTH(17), .B_WIDTH(12), .CHUNK(14)) u_mul_error (
+    .clk (clk),
+    .a   (neg_m1),
+    .b   ({1'b1, s1}),
+    .p   (product3)
+  );
+
+  assign unused_product_high = ^product3[28:20];
 
   always_ff @(posedge clk) begin
     m2 <= m1;
     s2 <= s1;
-    e2 <= 20'(28'h8000000 - ms);
+    m3 <= m2;
+    s3 <= s2;
   end
 
   // NEWTON STEP
   // The step uses the seed error without its low eight bits. The estimate
   // stays at r or r - 1, and the product is twelve bits narrower.
-  assign e_high = e2[19:8];
-  assign se     = signed'({13'b0, 1'b1, s2}) * 25'(e_high);
+  voxel_mul #(.A_WIDTH(12), .B_WIDTH(12), .CHUNK(14), .DROP(14)) u_mul_newton (
+    .clk (clk),
+    .a   (product3[19:8]),
+    .b   ({1'b1, s3}),
+    .p   (q5)
+  );
 
   always_ff @(posedge clk) begin
-    m3 <= m2;
-    s3 <= s2;
-    e3 <= e2[12:0];
-    q3 <= 10'(se >>> 14);
+    m4 <= m3;
+    s4 <= s3;
+    e4 <= product3[12:0];
+    m5 <= m4;
+    s5 <= s4;
+    e5 <= e4;
   end
 
   // REMAINDER
-  assign e_scaled = {e3, 5'b0};
-  assign m_ext    = {2'b00, m3};
-  assign q_ext    = 18'(q3);
-  assign mq       = m_ext * q_ext;
+  // The product and the remainder take a stage each, so that neither shares
+  // a cycle with a carry chain of the other.
+  assign m_ext = {2'b00, m5};
+  assign q_ext = 18'(q5);
+  assign mq    = m_ext * q_ext;
 
   always_ff @(posedge clk) begin
-    m4   <= m3;
-    y4   <= {2'b01, s3, 5'b0} + 18'(q3);
-    rem4 <= e_scaled - mq;
+    m6  <= m5;
+    e6  <= e5;
+    y6  <= {2'b01, s5, 5'b0} + 18'(q5);
+    mq6 <= mq;
   end
 
   // CORRECTION
+  assign e_scaled = {e6, 5'b0};
+  assign rem      = e_scaled - mq6;
+
   always_ff @(posedge clk) begin
-    r <= y4 + 18'(rem4 >= {2'b00, m4});
+    r <= y6 + 18'(rem >= {2'b00, m6});
   end
 
 endmodule

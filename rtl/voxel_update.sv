@@ -12,22 +12,22 @@ module voxel_update (
   input  logic [31:0] in_zh,
   input  logic        in_need,
   input  logic [15:0] in_depth,
-  output logic        out_valid,   // twelve cycles after in_valid
+  output logic        out_valid,   // fifteen cycles after in_valid
   output logic        out_last,
   output logic [31:0] out_voxel
 );
 
-  localparam int LAST = 11;
+  localparam int LAST = 14;
 
   logic        valid [1:LAST];
   logic        last  [1:LAST];
   logic        keep  [1:LAST];
   logic [31:0] voxel [1:LAST];
   logic [16:0] wsum  [1:LAST];
-  logic [4:0]  level [2:9];
+  logic [4:0]  level [2:11];
   logic signed [31:0] tw [4:6];
-  logic signed [32:0] num7;
-  logic signed [19:0] num_low [8:10];
+  logic signed [32:0] num7, num8, num9;
+  logic signed [19:0] num_low [10:14];
 
   logic signed [32:0]  sdf1;
   logic signed [64:32] sdf_scaled3;
@@ -35,18 +35,21 @@ module voxel_update (
   logic signed [31:0]  ow6;
   logic signed [31:0]  tw3;
   logic        [15:0]  m2;
-  logic        [17:0]  r7;
-  logic signed [50:17] quotient9;
-  logic signed [16:0]  q10;
-  logic signed [15:0]  q11;
-  logic signed [19:0]  rem11;
+  logic        [17:0]  r9;
+  logic signed [50:17] quotient11;
+  logic signed [16:0]  q12;
+  logic signed [15:0]  q13;
+  logic signed [15:0]  q14;
+  logic signed [15:0]  q14_down;
+  logic signed [15:0]  q14_up;
+  logic signed [33:0]  product14;
+  logic                unused_product_high;   // only the low bits of the remainder are needed
 
   logic [32:0] depth_scaled;
   logic        behind;
   logic [4:0]  lead_zeros;
   logic [16:0] wsum_norm;
-  logic signed [19:0] q_ext;
-  logic signed [19:0] wsum_ext;
+  logic signed [19:0] rem;
   logic signed [15:0] q_final;
   logic [15:0] w_final;
 
@@ -76,20 +79,22 @@ module voxel_update (
     level[2] <= 5'd16 - lead_zeros;
     tw[4]    <= tw3;
     num7     <= 33'(tw[6]) + 33'(ow6);
-    num_low[8] <= 20'(num7);
+    num8     <= num7;
+    num9     <= num8;
+    num_low[10] <= 20'(num9);
     for (int s = 2; s <= LAST; s++) begin
       last[s]  <= last[s-1];
       keep[s]  <= keep[s-1];
       voxel[s] <= voxel[s-1];
       wsum[s]  <= wsum[s-1];
     end
-    for (int s = 3; s <= 9; s++) begin
+    for (int s = 3; s <= 11; s++) begin
       level[s] <= level[s-1];
     end
     for (int s = 5; s <= 6; s++) begin
       tw[s] <= tw[s-1];
     end
-    for (int s = 9; s <= 10; s++) begin
+    for (int s = 11; s <= 14; s++) begin
       num_low[s] <= num_low[s-1];
     end
   end
@@ -110,7 +115,7 @@ module voxel_update (
   end
 
   // OBSERVATION
-  voxel_mul #(.A_WIDTH(33), .B_WIDTH(32), .CHUNK(8), .DROP(32)) u_mul_obs (
+  voxel_mul #(.A_WIDTH(33), .B_WIDTH(32), .CHUNK(12), .DROP(32)) u_mul_obs (
     .clk (clk),
     .a   (sdf1),
     .b   (cfg_trunc_rcp),
@@ -128,14 +133,14 @@ module voxel_update (
   end
 
   // WEIGHTED SUM
-  voxel_mul #(.A_WIDTH(16), .B_WIDTH(16), .CHUNK(8)) u_mul_old (
+  voxel_mul #(.A_WIDTH(16), .B_WIDTH(16), .CHUNK(10)) u_mul_old (
     .clk (clk),
     .a   (signed'(voxel[1][15:0])),
     .b   (voxel[1][31:16]),
     .p   (tw3)
   );
 
-  voxel_mul #(.A_WIDTH(16), .B_WIDTH(16), .CHUNK(8)) u_mul_new (
+  voxel_mul #(.A_WIDTH(16), .B_WIDTH(16), .CHUNK(10)) u_mul_new (
     .clk (clk),
     .a   (obs4),
     .b   (cfg_w_obs),
@@ -153,38 +158,50 @@ module voxel_update (
   voxel_recip u_recip (
     .clk (clk),
     .m   (m2),
-    .r   (r7)
+    .r   (r9)
   );
 
   // QUOTIENT ESTIMATE
-  voxel_mul #(.A_WIDTH(33), .B_WIDTH(18), .CHUNK(9), .DROP(17)) u_mul_quotient (
+  voxel_mul #(.A_WIDTH(33), .B_WIDTH(18), .CHUNK(10), .DROP(17)) u_mul_quotient (
     .clk (clk),
-    .a   (num7),
-    .b   (r7),
-    .p   (quotient9)
+    .a   (num9),
+    .b   (r9),
+    .p   (quotient11)
   );
 
   always_ff @(posedge clk) begin
-    q10 <= 17'(quotient9 >>> level[9]);
+    q12 <= 17'(quotient11 >>> level[11]);
   end
 
   // REMAINDER
-  assign q_ext    = 20'(q10);
-  assign wsum_ext = {3'b000, wsum[10]};
+  // The product of the estimate and the weight sum has a multiplier of its
+  // own, and the remainder, its tests and the choice of the corrected
+  // quotient take the last stage, with both neighbours of the estimate ready.
+  voxel_mul #(.A_WIDTH(17), .B_WIDTH(17), .CHUNK(10)) u_mul_remainder (
+    .clk (clk),
+    .a   (q12),
+    .b   (wsum[12]),
+    .p   (product14)
+  );
 
   always_ff @(posedge clk) begin
-    q11   <= 16'(q10);
-    rem11 <= num_low[10] - q_ext * wsum_ext;
+    q13      <= 16'(q12);
+    q14      <= q13;
+    q14_down <= q13 - 16'sd1;
+    q14_up   <= q13 + 16'sd1;
   end
 
   // CORRECTION AND RESULT
+  assign rem = num_low[14] - product14[19:0];
+  assign unused_product_high = ^product14[33:20];
+
   always_comb begin
-    if (rem11 < 20'sd0) begin
-      q_final = q11 - 16'sd1;
-    end else if (rem11 >= signed'({3'b000, wsum[LAST]})) begin
-      q_final = q11 + 16'sd1;
+    if (rem < 20'sd0) begin
+      q_final = q14_down;
+    end else if (rem >= signed'({3'b000, wsum[LAST]})) begin
+      q_final = q14_up;
     end else begin
-      q_final = q11;
+      q_final = q14;
     end
   end
 
