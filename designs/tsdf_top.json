@@ -1,0 +1,115 @@
+{
+  "top": "tsdf_top",
+  "files": [
+    "rtl/tsdf_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/depth_bank.sv",
+    "rtl/depth_cfg.sv",
+    "rtl/depth_load.sv",
+    "rtl/depth_match.sv",
+    "rtl/depth_req.sv",
+    "rtl/depth_ret.sv",
+    "rtl/depth_tile.sv",
+    "rtl/lane_cfg.sv",
+    "rtl/lane_ctrl.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/lane_pair.sv",
+    "rtl/lane_setup.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/top_bi_io.sv",
+    "rtl/top_bo_io.sv",
+    "rtl/top_cfg.sv",
+    "rtl/top_counter.sv",
+    "rtl/top_csr.sv",
+    "rtl/top_di_io.sv",
+    "rtl/top_dispatch.sv",
+    "rtl/top_drain.sv",
+    "rtl/top_gearbox.sv",
+    "rtl/top_merge.sv",
+    "rtl/top_rst.sv",
+    "rtl/top_station.sv",
+    "rtl/tsdf_depth.sv",
+    "rtl/tsdf_lane.sv",
+    "rtl/tsdf_top.sv",
+    "rtl/voxel_mul.sv",
+    "rtl/voxel_order.sv",
+    "rtl/voxel_pipe.sv",
+    "rtl/voxel_project.sv",
+    "rtl/voxel_queue.sv",
+    "rtl/voxel_recip.sv",
+    "rtl/voxel_update.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.4814,
+      "target_ns": 1.4814
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tsdf_tb",
+    "files": [
+      "tb/tsdf_tb_pkg.sv",
+      "tb/tsdf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=frames",
+      "+test=window",
+      "+test=discard",
+      "+test=resets",
+      "+test=crossing",
+      "+test=axi"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/voxel.py",
+  "macros": [
+    "tsdf_lane",
+    "tsdf_depth",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tsdf_top/config.mk",
+    "sdc": [
+      "constraints/tsdf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

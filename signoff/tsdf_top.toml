@@ -1,0 +1,46 @@
+include = "signoff/tsdf_top.limits.toml"
+design = "designs/tsdf_top.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/tsdf_top/synth/netlist.v"
+def = "build/tsdf_top/final.def"
+gds = "build/tsdf_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "tsdf_lane"
+lef = "build/tsdf_lane/abstract/tsdf_lane.lef"
+gds = "build/tsdf_lane/final.gds"
+lib = { slow = "build/tsdf_lane/abstract/tsdf_lane_slow.lib", typical = "build/tsdf_lane/abstract/tsdf_lane_typ.lib", fast = "build/tsdf_lane/abstract/tsdf_lane_fast.lib" }
+
+[[macro]]
+name = "tsdf_depth"
+lef = "build/tsdf_depth/abstract/tsdf_depth.lef"
+gds = "build/tsdf_depth/final.gds"
+lib = { slow = "build/tsdf_depth/abstract/tsdf_depth_slow.lib", typical = "build/tsdf_depth/abstract/tsdf_depth_typ.lib", fast = "build/tsdf_depth/abstract/tsdf_depth_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsdf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsdf_top.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
