@@ -1,0 +1,48 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set period [expr {$mode eq "shift" ? 5000.0 : 740.7}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees the shift paths.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {$scan_en_free} {
+  # Setup of the scan enable is timed at the 5 ns shift period by sign-off, not at the core clock.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  # Functional mode holds every scan mux and clock gate test enable off, shift mode holds them on.
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so it gets the wider derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+set inputs [all_inputs -no_clocks]
+# Abstract views are written without a driving cell, which would else be counted into every arc.
+if {![info exists ::env(SDC_VIEW)] || $::env(SDC_VIEW) ne "abstract"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PARTITION PORTS
+# Every port has a register at the pin, and the top gets 65% of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.65 * $period}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,100 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set shift [expr {$mode eq "shift"}]
+
+# CLOCKS
+# aclk is clk divided by two in the SoC and arrives phase-aligned on its own port, so the two
+# clocks are related and every crossing between them is timed.
+set clk_period [expr {$shift ? 5000.0 : 740.7}]
+set aclk_period [expr {$shift ? 5000.0 : 1481.4}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2}]] [get_ports aclk]
+set_clock_uncertainty -setup 22 [get_clocks {clk aclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
+
+# MODE
+# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees the shift paths.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {$scan_en_free} {
+  # Setup of the scan enable is timed at the 5 ns shift period by sign-off, not at the core clock.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  # Functional mode holds every scan mux and clock gate test enable off, shift mode holds them on.
+  set_case_analysis $shift [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+if {!$shift} {
+  set_load 4 [get_ports {bi_ready* bo_*} -filter "direction == output"]
+  set_load 10 [get_ports di_ready]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival aclk]
+
+# BLOCK STREAMS
+set block_in [get_ports {bi_valid bi_lane* bi_last bi_data* bi_user* bo_ready}]
+set block_out [get_ports {bi_ready* bo_valid bo_lane* bo_last bo_data* bo_user*}]
+set_input_delay {*}$core -max 330 $block_in
+set_input_delay {*}$core -min 0 $block_in
+set_output_delay {*}$core -max 330 $block_out
+set_output_delay {*}$core -min 0 $block_out
+
+# DEPTH STREAM
+set depth_in [get_ports {di_valid di_sof di_data*}]
+set_input_delay {*}$core -max 400 $depth_in
+set_input_delay {*}$core -min 0 $depth_in
+set_output_delay {*}$core -max 400 [get_ports di_ready]
+set_output_delay {*}$core -min 0 [get_ports di_ready]
+
+# AXI4-LITE AND INTERRUPT
+set axi_in [get_ports s_axi_* -filter "direction == input"]
+set axi_out [concat [get_ports s_axi_* -filter "direction == output"] [get_ports irq]]
+set_input_delay {*}$axi -max 590 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set_output_delay {*}$axi -max 590 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out
+
+# RESETS
+# rst_n and aresetn are asynchronous and enter through two-flop synchronizers, so they get a
+# bound on their wire and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# SCAN
+# The aclk chain is stitched last, on scan_in[23] and scan_out[23], so its ports are timed
+# on aclk and every scan path stays within one clock.
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set scan_budget [expr {$shift ? 1500 : 0}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set bit 0} {$bit < 23} {incr bit} {
+  lappend clk_scan_in [get_ports [list "scan_in\[$bit\]"]]
+  lappend clk_scan_out [get_ports [list "scan_out\[$bit\]"]]
+}
+set_input_delay {*}$core -max $scan_budget $clk_scan_in
+set_input_delay {*}$core -min 0 $clk_scan_in
+set_output_delay {*}$core -max $scan_budget $clk_scan_out
+set_output_delay {*}$core -min 0 $clk_scan_out
+set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[23]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[23]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
+if {!$shift} {
+  # In functional mode scan_en is 0, so scan_in reaches no register and scan_out carries nothing.
+  set_false_path -from $scan_in
+  # As above, scan_out is read only while scan_en is 1.
+  set_false_path -to $scan_out
+}

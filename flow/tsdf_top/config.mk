@@ -1,0 +1,19 @@
+export DESIGN_NAME = tsdf_top
+export DESIGN_NICKNAME = tsdf_top
+include $(PROJECT)/flow/common.mk
+
+# PARTITIONS
+# Abstracts of the placed partitions, at the slow corner for placement.
+export ADDITIONAL_LEFS = $(PROJECT)/build/tsdf_lane/abstract/tsdf_lane.lef \
+                         $(PROJECT)/build/tsdf_depth/abstract/tsdf_depth.lef
+export ADDITIONAL_LIBS = $(PROJECT)/build/tsdf_lane/abstract/tsdf_lane_slow.lib \
+                         $(PROJECT)/build/tsdf_depth/abstract/tsdf_depth_slow.lib
+
+# Signals stay on M7 and below; M8 and M9 carry the supplies.
+export MAX_ROUTING_LAYER = M7
+export POST_PDN_TCL = $(FLOW_DIR)/tsdf_top/bumps.tcl
+export BUMPS_FILE = $(LEVEL_BUILD)/bumps.toml
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = clk 3 aclk 1

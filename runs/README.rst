@@ -1,0 +1,189 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, at full size, at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 22 ps setup uncertainty and ideal clocks. Slacks are in
+ps, from the flow's own report on the placed database (``build/LEVEL/place.rpt``). Runs
+stop at placement, so the columns for routing are empty. The partition's SRAMs have a
+typical view only, so every slack that crosses one is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - tsdf_lane
+     - placement, no repair
+     - -229.2
+     - -155,957.6
+     - 20.4
+     -
+     -
+     - 18,353.0
+     - `Post-placement repair <post_place_repair.rst>`_
+   * - 1
+     - tsdf_depth
+     - placement, no repair
+     - -342.8
+     - -214,775.5
+     - 20.6
+     -
+     -
+     - 8,893.8
+     - `Post-placement repair <post_place_repair.rst>`_
+   * - 2
+     - tsdf_lane
+     - placement, repaired
+     - -252.4
+     - -80,006.8
+     - 21.5
+     -
+     -
+     - 17,937.2
+     - `Scan enable in the flow <scan_enable.rst>`_
+   * - 2
+     - tsdf_depth
+     - placement, repaired
+     - -206.2
+     - -100,576.6
+     - 9.8
+     -
+     -
+     - 8,492.8
+     - `Scan enable in the flow <scan_enable.rst>`_
+   * - 3
+     - tsdf_top
+     - floorplan, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Pin placement <pin_placement.rst>`_
+   * - 4
+     - tsdf_top
+     - placement, failed at repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Stale steps under parallel make <parallel_make.rst>`_
+   * - 5
+     - tsdf_top
+     - placement, repaired
+     - -240.5
+     - -17,060.1
+     - 25.3
+     -
+     -
+     - 9,143.0
+     - `Top regions and the scan swap <top_regions.rst>`_
+   * - 6
+     - tsdf_lane
+     - placement, repaired
+     - 23.0
+     - 0.0
+     - 20.9
+     -
+     -
+     - 17,881.1
+     - `Repair of reachable ends <placement.rst>`_
+   * - 6
+     - tsdf_depth
+     - placement, repaired
+     - -49.8
+     - -3,319.6
+     - 21.2
+     -
+     -
+     - 8,879.2
+     - `Repair of reachable ends <placement.rst>`_
+   * - 6
+     - tsdf_top
+     - placement, repaired
+     - -184.9
+     - -17,669.7
+     - 26.8
+     -
+     -
+     - 9,933.1
+     - `Repair of reachable ends <placement.rst>`_
+
+   * - 7
+     - tsdf_lane
+     - placement, repaired
+     - 23.0
+     - 0.0
+     - 20.9
+     -
+     -
+     - 17,881.1
+     - `Placement of every level <placement.rst>`_
+   * - 7
+     - tsdf_depth
+     - placement, repaired
+     - 17.1
+     - 0.0
+     - 21.2
+     -
+     -
+     - 8,897.1
+     - `Placement of every level <placement.rst>`_
+   * - 7
+     - tsdf_top
+     - placement, repaired
+     - -66.8
+     - -4,408.4
+     - 26.9
+     -
+     -
+     - 9,717.6
+     - `Placement of every level <placement.rst>`_
+
+   * - 8
+     - tsdf_lane
+     - placement, repaired
+     - -3.9
+     - -3.9
+     - 20.4
+     -
+     -
+     - 18,979.6
+     - `Placement of every level <placement.rst>`_
+   * - 8
+     - tsdf_depth
+     - placement, repaired
+     - 1.3
+     - 0.0
+     - 21.7
+     -
+     -
+     - 8,978.4
+     - `Placement of every level <placement.rst>`_
+   * - 8
+     - tsdf_top
+     - placement, repaired
+     - -317.4
+     - -19,835.8
+     - 26.0
+     -
+     -
+     - 9,808.3
+     - `Placement of every level <placement.rst>`_
+
+Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
+rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
+the sorted per-file sums). Run 8 started from an empty build on rtl/ as it stood at
+23:33, hash ``1ace93d844a0``, as CI runs it (``make -j2 place NUM_CORES=4``, 3 min 36 s).
