@@ -10,7 +10,7 @@ PARTITIONS := tsdf_lane tsdf_depth
 
 include tools/tools.mk
 
-.PHONY: all place synth floorplan abstract early check check-fails clean stubs outline $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
+.PHONY: all place synth floorplan abstract early check check-fails clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -187,3 +187,40 @@ check-fails: place
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow
+
+# MODEL AND BENCH
+test-model:
+	python3 -m pytest -q tests
+
+lock:
+	signoff lock
+
+# The three configurations share the top-level testbench, so their bench builds run side by side.
+bench:
+	mkdir -p $(BUILD)/signoff
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench \
+	    > $(BUILD)/signoff/$$level.bench.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do tail -8 $(BUILD)/signoff/$$level.bench.log; done; \
+	exit $$status
+
+# SLACK
+# Negative placed slack passes only while signoff/pending lists it.
+slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/report.done)
+	python3 scripts/check_slack.py --build $(BUILD)
+
+# CI
+ci: test-model lock bench
+	$(MAKE) -j2 place NUM_CORES=$(NUM_CORES)
+	$(MAKE) check check-fails slack
+	$(MAKE) -j3 early
+
+# PICTURE
+# The README's picture of the top, drawn from its placed DEF without the supply straps.
+picture: $(BUILD)/tsdf_top/report.done
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(BUILD)/tsdf_lane/abstract/tsdf_lane.lef $(BUILD)/tsdf_depth/abstract/tsdf_depth.lef" \
+	  PICTURE_DEF=$(BUILD)/tsdf_top/place.def PICTURE_FILE=$(PROJECT)/doc/layout.png PICTURE_RESOLUTION=0.6 \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1

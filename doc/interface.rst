@@ -495,10 +495,11 @@ Both resets are asynchronous at the pins and are synchronized inside.
        AXI4-Lite slave
      - the active configuration and all ``clk``-domain state
 
-Both clocks run during a reset. While the ``clk`` domain is in reset and
-for 8 cycles after ``rst_n`` rises, ``bi_ready``, ``di_ready`` and
-``bo_valid`` are low. While the ``aclk`` domain is in reset and for 4
-``aclk`` cycles after ``aresetn`` rises, ``s_axi_awready``,
+Both clocks run during a reset. A domain's ports go quiet no later than 4
+cycles of its clock after its reset pin falls, since the reset reaches them
+through the synchronizer and the registered distribution. From then until 8
+cycles after ``rst_n`` rises, ``bi_ready``, ``di_ready`` and ``bo_valid``
+are low. From then until 4 ``aclk`` cycles after ``aresetn`` rises, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
 are low and ``irq`` is low. A transfer offered in the first cycle in which
 the ready is high is accepted.

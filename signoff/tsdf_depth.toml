@@ -30,8 +30,8 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 1.5]
-output_ns = [0.0, 1.5]
+input_ns = [0.0, 3.25]
+output_ns = [0.0, 3.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

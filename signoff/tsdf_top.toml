@@ -33,6 +33,38 @@ sdc = ["constraints/tsdf_top.sdc"]
 name = "shift"
 sdc = ["constraints/tsdf_top.sdc"]
 
+# Shift mode keeps the functional ports' budgets, so that every port stays
+# constrained while scan_en selects the chains.
+
+[[timing.port]]
+name = "bi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "bo_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "di_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.590]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]

@@ -1,0 +1,17 @@
+# Layout picture of a placed or routed level, read from its DEF.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply straps and bumps hide the placement, so they are left out of the picture.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
