@@ -2,12 +2,11 @@
 module top_bi_io
   import tsdf_pkg::*;
 #(
-  parameter int ENTRIES = 3                  // hub beat entries per lane
+  parameter int ENTRIES = 4                  // hub beat entries per lane
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 pin_rst_n,    // rst_n pin, gates the ready port
-  input  logic                 enable,
+  input  logic                 enable,       // from the hub
 
   input  logic                 bi_valid,
   output logic [LANES-1:0]     bi_ready,
@@ -28,11 +27,14 @@ module top_bi_io
 
   // PORT REGISTERS
   // Every presented beat is taken, because the source presents one only in
-  // the cycle after a permission.
-  logic [LANES-1:0] ready;
+  // the cycle after a permission. The beat registers drive only the wires to
+  // the hub, and the credits use copies of the valid and the lane.
+  logic       taken_valid;
+  logic [1:0] taken_lane;
 
   always_ff @(posedge clk) begin
-    beat_lane <= bi_lane;
+    beat_lane  <= bi_lane;
+    taken_lane <= bi_lane;
     beat_last <= bi_last;
     beat_data <= bi_data;
     beat_user <= bi_user;
@@ -40,21 +42,29 @@ module top_bi_io
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
+      beat_valid  <= 1'b0;
+      taken_valid <= 1'b0;
     end else begin
-      beat_valid <= bi_valid;
+      beat_valid  <= bi_valid;
+      taken_valid <= bi_valid;
     end
   end
 
-  // The pin drops the permissions as soon as rst_n falls. On release the
-  // ready registers are still held in reset for several cycles, so no clocked
-  // path passes through this gate.
-  assign bi_ready = ready & {LANES{pin_rst_n}};
+  // CAPTURE FROM THE HUB
+  logic [LANES-1:0] free_seen;
+  logic             enable_seen;
+
+  always_ff @(posedge clk) begin
+    free_seen   <= beat_free;
+    enable_seen <= enable;
+  end
 
   // LANE CREDITS
   // A credit is one hub beat entry. It is spent on every cycle with the
-  // permission high and returned two cycles later if no beat came.
-  logic [LANES-1:0]               free_seen;
+  // permission high and returned two cycles later if no beat came. A used
+  // credit comes back 12 cycles after its permission when the gearbox is
+  // idle, and a lane takes a beat every 4 cycles, so 4 entries leave one
+  // spare for gaps. The permissions are the port registers.
   logic [LANES-1:0]               ready_late;
   logic [LANES-1:0]               ready_beat;
   logic [LANES-1:0]               unused;
@@ -63,25 +73,23 @@ module top_bi_io
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      unused[lane]    = ready_beat[lane] && !(beat_valid && beat_lane == 2'(lane));
+      unused[lane]    = ready_beat[lane] && !(taken_valid && taken_lane == 2'(lane));
       available[lane] = credits[lane] + CREDIT_W'(free_seen[lane]) + CREDIT_W'(unused[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_seen  <= '0;
       ready_late <= '0;
       ready_beat <= '0;
       credits    <= {LANES{CREDIT_W'(ENTRIES)}};
-      ready      <= '0;
+      bi_ready   <= '0;
     end else begin
-      free_seen  <= beat_free;
-      ready_late <= ready;
+      ready_late <= bi_ready;
       ready_beat <= ready_late;
       for (int lane = 0; lane < LANES; lane++) begin
-        ready[lane]   <= enable && available[lane] != '0;
-        credits[lane] <= available[lane] - CREDIT_W'(enable && available[lane] != '0);
+        bi_ready[lane] <= enable_seen && available[lane] != '0;
+        credits[lane]  <= available[lane] - CREDIT_W'(enable_seen && available[lane] != '0);
       end
     end
   end

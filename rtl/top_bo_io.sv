@@ -1,20 +1,19 @@
-// Port registers and skid entries of the block output stream.
+// Port registers and beat entries of the block output stream.
 module top_bo_io
   import tsdf_pkg::*;
 #(
-  parameter int ENTRIES = 4,                  // skid entries behind the port register
-  parameter int GROUPS  = 8                   // copies of the valid register for the port enables
+  parameter int ENTRIES = 8,                  // beat entries, one credit each
+  parameter int GROUPS  = 8                   // port register groups, each with its own valid copy
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 pin_rst_n,     // rst_n pin, gates the valid port
 
-  input  logic                 out_valid,
+  input  logic                 out_valid,     // from the hub
   input  logic [1:0]           out_lane,
   input  logic                 out_last,
   input  logic [BO_USER_W-1:0] out_user,
   input  logic [BEAT_W-1:0]    out_data,
-  output logic                 out_free,
+  output logic                 out_free,      // to the hub
   output logic                 block_out,
 
   output logic                 bo_valid,
@@ -26,122 +25,117 @@ module top_bo_io
 );
 
   localparam int BEAT_BITS = 2 + 1 + BO_USER_W + BEAT_W;
-  localparam int PTR_W     = $clog2(ENTRIES);
   localparam int COUNT_W   = $clog2(ENTRIES + 1);
   localparam int SLICE     = (BEAT_BITS + GROUPS - 1) / GROUPS;
 
-  function automatic logic [PTR_W-1:0] next_ptr(logic [PTR_W-1:0] ptr, logic step);
-    if (!step) begin
-      return ptr;
-    end
-    return ptr == PTR_W'(ENTRIES - 1) ? '0 : ptr + 1'b1;
-  endfunction
+  // CAPTURE FROM THE HUB
+  // Plain registers at the end of the wires from u_merge.
+  logic                 arrive_valid;
+  logic [BEAT_BITS-1:0] arrive;
 
-  // SKID ENTRIES
-  // The pop and push of a cycle are registered and added to the pointers in
-  // the next cycle, so bo_ready only reaches single-bit registers.
+  always_ff @(posedge clk) begin
+    arrive_valid <= out_valid;
+    arrive       <= {out_lane, out_last, out_user, out_data};
+  end
+
+  // BEAT ENTRIES
+  // Pointers are one-hot, so the write enables and the head select are one
+  // gate deep. Every arriving beat is written, because the hub sends only
+  // with a credit.
   logic [BEAT_BITS-1:0] entry [ENTRIES];
-  logic [BEAT_BITS-1:0] incoming;
-  logic [BEAT_BITS-1:0] head;
-  logic [PTR_W-1:0]     write_ptr;
-  logic [PTR_W-1:0]     read_ptr;
+  logic [ENTRIES-1:0]   write_hot;
+  logic [ENTRIES-1:0]   read_hot;
   logic [COUNT_W-1:0]   count;
-  logic                 took;
-  logic                 pushed;
-  logic [PTR_W-1:0]     write_now;
-  logic [PTR_W-1:0]     read_now;
-  logic [COUNT_W-1:0]   count_now;
-  logic                 valid;
+  logic                 filled;                // count != 0
+  logic [BEAT_BITS-1:0] head;
 
-  assign incoming  = {out_lane, out_last, out_user, out_data};
-  assign write_now = next_ptr(write_ptr, pushed);
-  assign read_now  = next_ptr(read_ptr, took);
-  assign count_now = count + COUNT_W'(pushed) - COUNT_W'(took);
-
-  always_comb begin
-    head = entry[0];
-    for (int index = 1; index < ENTRIES; index++) begin
-      if (read_now == PTR_W'(index)) begin
-        head = entry[index];
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (arrive_valid && write_hot[index]) begin
+        entry[index] <= arrive;
       end
     end
   end
 
-  // The free entry is written on every incoming beat, and only the pointer
-  // depends on whether the beat went straight to the port register.
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      entry[write_now] <= incoming;
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      head = head | ({BEAT_BITS{read_hot[index]}} & entry[index]);
     end
   end
 
-  // NEXT STATE FOR BOTH VALUES OF BO_READY
-  // Everything below is formed from registers, and bo_ready only picks one of
-  // two prepared values. The port register is split into groups, each opened
-  // by bo_ready and its own copy of the valid register, so bo_ready drives a
-  // few gates and not one wide buffer tree.
-  logic                    skid_empty;           // count_now == 0, kept as a register
-  logic [COUNT_W-1:0]      count_ready;
-  logic [COUNT_W-1:0]      count_stall;
-  logic [BEAT_BITS-1:0]    candidate;
-  logic                    fresh_valid;
+  // PORT REGISTER GROUPS
+  // bo_ready only opens the groups, each through one gate with its own copy
+  // of the valid register, and every data input is formed from registers.
+  // The copies are equal by design and must not be merged.
   logic [GROUPS-1:0]       valid_copy;
-  logic [GROUPS*SLICE-1:0] port_next;
+  logic [GROUPS-1:0]       open_group;
+  logic [GROUPS*SLICE-1:0] head_word;
   logic [GROUPS*SLICE-1:0] port_word;
-  logic [GROUPS*SLICE-1:0] fresh_word;
 
-  assign count_ready = count_now + COUNT_W'(out_valid && !skid_empty) - COUNT_W'(!skid_empty);
-  assign count_stall = count_now + COUNT_W'(out_valid && (valid || !skid_empty)) - COUNT_W'(!valid && !skid_empty);
-  assign candidate   = skid_empty ? incoming : head;
-  assign fresh_valid = !skid_empty || out_valid;
-  assign port_word   = (GROUPS * SLICE)'({bo_lane, bo_last, bo_user, bo_data});
-  assign fresh_word  = (GROUPS * SLICE)'(candidate);
+  assign head_word  = (GROUPS * SLICE)'(head);
+  assign open_group = {GROUPS{bo_ready}} | ~valid_copy;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      if (bo_ready || !valid_copy[group]) begin
-        port_next[group * SLICE +: SLICE] = fresh_word[group * SLICE +: SLICE];
-      end else begin
-        port_next[group * SLICE +: SLICE] = port_word[group * SLICE +: SLICE];
+      if (open_group[group]) begin
+        port_word[group * SLICE +: SLICE] <= head_word[group * SLICE +: SLICE];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    {bo_lane, bo_last, bo_user, bo_data} <= port_next[BEAT_BITS-1:0];
-  end
+  assign {bo_lane, bo_last, bo_user, bo_data} = port_word[BEAT_BITS-1:0];
+
+  // CONTROL
+  // A beat leaves an entry when the port register takes it, and that frees
+  // its credit. Every control register has its next value formed for both
+  // values of bo_ready, which only makes the last choice.
+  logic               valid;
+  logic               pop_stall;
+  logic [ENTRIES-1:0] read_next;
+  logic [COUNT_W-1:0] count_kept;
+  logic [COUNT_W-1:0] count_popped;
+  logic               filled_kept;
+  logic               filled_popped;
+
+  assign pop_stall     = !valid && filled;
+  assign read_next     = {read_hot[ENTRIES-2:0], read_hot[ENTRIES-1]};
+  assign count_kept    = count + COUNT_W'(arrive_valid);
+  assign count_popped  = count_kept - 1'b1;
+  assign filled_kept   = count_kept != '0;
+  assign filled_popped = count_popped != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr  <= '0;
-      read_ptr   <= '0;
+      write_hot  <= ENTRIES'(1);
+      read_hot   <= ENTRIES'(1);
       count      <= '0;
-      took       <= 1'b0;
-      pushed     <= 1'b0;
-      skid_empty <= 1'b1;
+      filled     <= 1'b0;
       valid      <= 1'b0;
       valid_copy <= '0;
+      bo_valid   <= 1'b0;
       out_free   <= 1'b0;
       block_out  <= 1'b0;
     end else begin
-      write_ptr  <= write_now;
-      read_ptr   <= read_now;
-      count      <= count_now;
-      took       <= bo_ready ? !skid_empty : !valid && !skid_empty;
-      pushed     <= bo_ready ? out_valid && !skid_empty : out_valid && (valid || !skid_empty);
-      skid_empty <= bo_ready ? count_ready == '0 : count_stall == '0;
-      valid      <= bo_ready ? fresh_valid : valid || fresh_valid;
-      for (int group = 0; group < GROUPS; group++) begin
-        valid_copy[group] <= bo_ready ? fresh_valid : valid_copy[group] || fresh_valid;
+      if (arrive_valid) begin
+        write_hot <= {write_hot[ENTRIES-2:0], write_hot[ENTRIES-1]};
       end
-      out_free   <= valid && bo_ready;
+      if (bo_ready) begin
+        read_hot <= filled ? read_next : read_hot;
+        count    <= filled ? count_popped : count_kept;
+        filled   <= filled ? filled_popped : filled_kept;
+        out_free <= filled;
+      end else begin
+        read_hot <= pop_stall ? read_next : read_hot;
+        count    <= pop_stall ? count_popped : count_kept;
+        filled   <= pop_stall ? filled_popped : filled_kept;
+        out_free <= pop_stall;
+      end
+      valid      <= filled || (valid && !bo_ready);
+      valid_copy <= {GROUPS{filled}} | ~open_group;
+      bo_valid   <= filled || (valid && !bo_ready);
       block_out  <= valid && bo_ready && bo_last;
     end
   end
-
-  // PORT GATE
-  // The pin drops the valid as soon as rst_n falls. On release the valid
-  // register is still held in reset, so no clocked path passes through it.
-  assign bo_valid = valid && pin_rst_n;
 
 endmodule

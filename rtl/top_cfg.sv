@@ -8,11 +8,14 @@ module top_cfg
   input  logic                            aclk_toggle,
   input  logic                            commit_pending,
   input  logic [CF_WORDS-1:0][31:0]       shadow,
-  output logic                            take,
+  output logic                            take_csr,      // copy of the take register
 
   input  logic                            frame_req,
   output logic                            frame_ack,
   output logic                            active_valid,
+  output logic                            active_csr,    // transport copies, one cycle later
+  output logic                            active_west,
+  output logic                            active_east,
   output logic [ROW_W-1:0]                frame_rows,
   output logic                            window_mode,
 
@@ -23,14 +26,32 @@ module top_cfg
 
   localparam int START_WAIT = 16;
 
+  // CAPTURE FROM U_CSR
+  // Plain registers at the end of the wires from the north-west corner. The
+  // shadow and the pending commit only change on aclk edges, so every clk
+  // sample of them is one consistent set.
+  logic                      toggle_seen;
+  logic                      toggle_late;
+  logic                      toggle_old;
+  logic                      commit_seen;
+  logic [CF_WORDS-1:0][31:0] shadow_seen;
+
+  always_ff @(posedge clk) begin
+    toggle_seen <= aclk_toggle;
+    toggle_late <= toggle_seen;
+    toggle_old  <= toggle_late;
+    commit_seen <= commit_pending;
+    shadow_seen <= shadow;
+  end
+
   // ACLK PHASE
-  // The toggle flips on every aclk edge. It differs from its clk sample in the
-  // cycle right after an aclk edge, so a register set in that cycle is high
-  // for exactly one clk cycle that ends on the next aclk edge.
-  logic toggle_seen;
+  // The toggle flips on every aclk edge. Its first two clk samples agree and
+  // the third differs only in the cycle right after an aclk edge, so a
+  // register set in that cycle is high for exactly one clk cycle that ends on
+  // the next aclk edge. A toggle held in reset never marks a phase.
   logic aclk_phase;
 
-  assign aclk_phase = toggle_seen != aclk_toggle;
+  assign aclk_phase = toggle_seen == toggle_late && toggle_late != toggle_old;
 
   // START-UP
   // Commits wait a few cycles after the reset so that the partitions, whose
@@ -39,6 +60,7 @@ module top_cfg
   logic                          started;
 
   // COMMIT DECISION
+  logic                    take;
   logic                    broadcast;
   logic [CF_AW-1:0]        index;
   logic [CF_WORDS-1:0][31:0] words;
@@ -50,22 +72,22 @@ module top_cfg
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_seen  <= 1'b0;
       start_timer  <= '0;
       started      <= 1'b0;
       take         <= 1'b0;
+      take_csr     <= 1'b0;
       frame_ack    <= 1'b0;
       broadcast    <= 1'b0;
       index        <= '0;
       active_valid <= 1'b0;
     end else begin
-      toggle_seen <= aclk_toggle;
       if (!started) begin
         start_timer <= start_timer + 1'b1;
         started     <= start_timer == '1;
       end
-      take      <= decide && commit_pending && (frame_req || !active_valid);
-      frame_ack <= (decide && frame_req && !commit_pending) || (last_word && frame_req);
+      take      <= decide && commit_seen && (frame_req || !active_valid);
+      take_csr  <= decide && commit_seen && (frame_req || !active_valid);
+      frame_ack <= (decide && frame_req && !commit_seen) || (last_word && frame_req);
       if (take) begin
         broadcast <= 1'b1;
         index     <= '0;
@@ -80,11 +102,9 @@ module top_cfg
   end
 
   // SNAPSHOT AND BROADCAST
-  // The shadow registers only change on aclk edges and are sampled on one,
-  // so the snapshot is always one consistent set.
   always_ff @(posedge clk) begin
     if (take) begin
-      words <= shadow;
+      words <= shadow_seen;
     end else if (broadcast) begin
       words <= {32'd0, words[CF_WORDS-1:1]};
     end
@@ -95,9 +115,16 @@ module top_cfg
       frame_rows  <= '0;
       window_mode <= 1'b0;
     end else if (take) begin
-      frame_rows  <= shadow[CF_FRAME][25:16];
-      window_mode <= shadow[CF_FRAME][31];
+      frame_rows  <= shadow_seen[CF_FRAME][25:16];
+      window_mode <= shadow_seen[CF_FRAME][31];
     end
+  end
+
+  // TRANSPORT
+  always_ff @(posedge clk) begin
+    active_csr  <= active_valid;
+    active_west <= active_valid;
+    active_east <= active_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,6 @@ module top_csr
 (
   input  logic                      aclk,
   input  logic                      rst_n,
-  input  logic                      pin_rst_n,      // aresetn pin, gates the handshake ports
 
   input  logic                      s_axi_awvalid,
   output logic                      s_axi_awready,
@@ -27,7 +26,7 @@ module top_csr
 
   output logic [CF_WORDS-1:0][31:0] shadow,
   output logic                      commit_pending,
-  input  logic                      take,           // clk register
+  input  logic                      take,           // clk register, high in the cycle before an aclk edge
   output logic                      error_clear,
   output logic                      aclk_toggle,
 
@@ -53,10 +52,9 @@ module top_csr
   localparam logic [9:0] REG_ERROR_BLOCKS = 10'h005;
   localparam logic [9:0] REG_SHADOW       = 10'h008;
 
-  // PORT GATING
-  // The pin drops the readies, valids and irq as soon as aresetn falls. On
-  // release their registers are still held in reset, so no clocked path
-  // passes through these gates. The handshakes inside use the registers.
+  // PORT REGISTERS
+  // The handshake ports and irq come straight from their registers, which
+  // the synchronized reset clears.
   logic aw_ready;
   logic w_ready;
   logic b_valid;
@@ -64,14 +62,16 @@ module top_csr
   logic r_valid;
   logic irq_level;
 
-  assign s_axi_awready = aw_ready && pin_rst_n;
-  assign s_axi_wready  = w_ready && pin_rst_n;
-  assign s_axi_bvalid  = b_valid && pin_rst_n;
-  assign s_axi_arready = ar_ready && pin_rst_n;
-  assign s_axi_rvalid  = r_valid && pin_rst_n;
-  assign irq           = irq_level && pin_rst_n;
+  assign s_axi_awready = aw_ready;
+  assign s_axi_wready  = w_ready;
+  assign s_axi_bvalid  = b_valid;
+  assign s_axi_arready = ar_ready;
+  assign s_axi_rvalid  = r_valid;
+  assign irq           = irq_level;
 
   // CLK MIRRORS
+  // Plain capture registers at the end of the wires from the hub. They
+  // sample on every edge, so they need no reset.
   logic        reset_mirror;
   logic        active_mirror;
   logic        hold_mirror;
@@ -79,26 +79,24 @@ module top_csr
   logic        window_mirror;
   logic [31:0] blocks_mirror;
   logic [31:0] errors_mirror;
+  logic        take_seen;
+
+  always_ff @(posedge aclk) begin
+    reset_mirror  <= clk_in_reset;
+    active_mirror <= active_valid;
+    hold_mirror   <= frame_hold;
+    busy_mirror   <= busy;
+    window_mirror <= error_window;
+    blocks_mirror <= blocks_out;
+    errors_mirror <= error_blocks;
+    take_seen     <= take;
+  end
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      reset_mirror  <= 1'b0;
-      active_mirror <= 1'b0;
-      hold_mirror   <= 1'b0;
-      busy_mirror   <= 1'b0;
-      window_mirror <= 1'b0;
-      blocks_mirror <= '0;
-      errors_mirror <= '0;
-      aclk_toggle   <= 1'b0;
+      aclk_toggle <= 1'b0;
     end else begin
-      reset_mirror  <= clk_in_reset;
-      active_mirror <= active_valid;
-      hold_mirror   <= frame_hold;
-      busy_mirror   <= busy;
-      window_mirror <= error_window;
-      blocks_mirror <= blocks_out;
-      errors_mirror <= error_blocks;
-      aclk_toggle   <= !aclk_toggle;
+      aclk_toggle <= !aclk_toggle;
     end
   end
 
@@ -177,18 +175,27 @@ module top_csr
   end
 
   // SHADOW AND CONTROL
+  // The snapshot is taken on the aclk edge at which take_seen loads, and is
+  // known here one aclk cycle later. A commit written on that edge came after
+  // the snapshot, so it is kept pending through commit_last.
   logic irq_enable;
+  logic commit_write;
+  logic commit_last;
+
+  assign commit_write = write_done && commit_set;
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       shadow         <= '0;
       commit_pending <= 1'b0;
+      commit_last    <= 1'b0;
       irq_enable     <= 1'b0;
       error_clear    <= 1'b0;
       irq_level      <= 1'b0;
     end else begin
       error_clear    <= write_done && write_error && write_strobe[0] && write_data[0];
-      commit_pending <= (write_done && commit_set) || (commit_pending && !take);
+      commit_last    <= commit_write;
+      commit_pending <= commit_write || (take_seen ? commit_last : commit_pending);
       if (write_done && write_ctrl && write_strobe[0]) begin
         irq_enable <= write_data[1];
       end

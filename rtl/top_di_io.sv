@@ -6,8 +6,7 @@ module top_di_io
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               pin_rst_n,       // rst_n pin, gates the ready port
-  input  logic               enable,
+  input  logic               enable,          // from the hub
   input  logic               restart,
 
   input  logic               di_valid,
@@ -25,8 +24,19 @@ module top_di_io
   localparam int COUNT_W  = $clog2(ENTRIES + 2);
   localparam int CREDIT_W = $clog2(DL_CREDITS + 1);
 
+  // CAPTURE FROM THE HUB
+  // The restart is seen here a few cycles after the depth partition saw it.
+  // That only holds a frame start longer, and the loader drops the old
+  // frame's beats sent in between.
+  logic enable_seen;
+  logic restart_seen;
+
+  always_ff @(posedge clk) begin
+    enable_seen  <= enable;
+    restart_seen <= restart;
+  end
+
   // PORT REGISTER
-  logic               ready;
   logic               port_valid;
   logic               port_sof;
   logic [DBEAT_W-1:0] port_data;
@@ -35,10 +45,6 @@ module top_di_io
     port_sof  <= di_sof;
     port_data <= di_data;
   end
-
-  // The pin drops the ready as soon as rst_n falls. On release the ready
-  // register is still held in reset, so no clocked path passes through it.
-  assign di_ready = ready && pin_rst_n;
 
   // SKID ENTRIES
   logic [DBEAT_W:0]   entry [ENTRIES];
@@ -69,8 +75,7 @@ module top_di_io
   // FRAME GATE
   // A di_sof beat waits at the head until a window restart has come since the
   // previous frame started. Other beats go to the loader while in a frame and
-  // are dropped otherwise. A restart in the same cycle reaches the loader one
-  // cycle ahead of the beat sent with it.
+  // are dropped otherwise.
   logic                in_frame;
   logic                armed;
   logic [CREDIT_W-1:0] credits;
@@ -83,9 +88,9 @@ module top_di_io
   logic                pop;
 
   assign has_credit = credits != '0 || credit_seen;
-  assign start      = head_valid && head_sof && (armed || restart) && has_credit;
-  assign load       = head_valid && !head_sof && in_frame && !restart && has_credit;
-  assign drop       = head_valid && !head_sof && (!in_frame || restart);
+  assign start      = head_valid && head_sof && (armed || restart_seen) && has_credit;
+  assign load       = head_valid && !head_sof && in_frame && !restart_seen && has_credit;
+  assign drop       = head_valid && !head_sof && (!in_frame || restart_seen);
   assign send       = start || load;
   assign pop        = send || drop;
 
@@ -94,7 +99,7 @@ module top_di_io
   // wait for the late port inputs.
   logic [COUNT_W-1:0] claimed;
 
-  assign claimed = count + COUNT_W'(port_valid) + COUNT_W'(ready) - COUNT_W'(pop);
+  assign claimed = count + COUNT_W'(port_valid) + COUNT_W'(di_ready) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,9 +111,9 @@ module top_di_io
       armed       <= 1'b0;
       credits     <= CREDIT_W'(DL_CREDITS);
       credit_seen <= 1'b0;
-      ready       <= 1'b0;
+      di_ready    <= 1'b0;
     end else begin
-      port_valid <= di_valid && ready;
+      port_valid <= di_valid && di_ready;
       if (port_valid) begin
         write_ptr <= write_ptr == PTR_W'(ENTRIES - 1) ? '0 : write_ptr + 1'b1;
       end
@@ -119,13 +124,13 @@ module top_di_io
       if (start) begin
         in_frame <= 1'b1;
         armed    <= 1'b0;
-      end else if (restart) begin
+      end else if (restart_seen) begin
         in_frame <= 1'b0;
         armed    <= 1'b1;
       end
       credit_seen <= dl_credit;
       credits     <= credits + CREDIT_W'(credit_seen) - CREDIT_W'(send);
-      ready       <= enable && claimed < COUNT_W'(ENTRIES);
+      di_ready    <= enable_seen && claimed < COUNT_W'(ENTRIES);
     end
   end
 

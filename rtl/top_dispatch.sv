@@ -31,6 +31,7 @@ module top_dispatch
 
   output logic [ROW_W-1:0]                  win_release,
   output logic                              win_restart,
+  output logic                              restart_east,  // transport copy for u_di_io
   input  logic [ROW_W:0]                    win_rows,
 
   input  logic                              block_out,
@@ -40,6 +41,7 @@ module top_dispatch
   output logic [31:0]                       error_blocks
 );
 
+  localparam int ENTRIES   = 4;     // hub beat entries per lane
   localparam int SLOTS     = 3;
   localparam int KEYS      = LANES * SLOTS;
   localparam int ROWS_W    = ROW_W + 1;
@@ -88,6 +90,26 @@ module top_dispatch
     end
   end
 
+  // CAPTURE FROM THE WEST STRIP
+  // Plain registers at the end of the wires from u_bi_io, and the transport
+  // registers of the entry credits going back.
+  logic                 arrive_valid;
+  logic [1:0]           arrive_lane;
+  logic                 arrive_last;
+  logic [BEAT_W-1:0]    arrive_data;
+  logic [BI_USER_W-1:0] arrive_user;
+  logic [LANES-1:0]     entry_free;
+
+  always_ff @(posedge clk) begin
+    arrive_valid <= beat_valid;
+    arrive_lane  <= beat_lane;
+    arrive_last  <= beat_last;
+    arrive_data  <= beat_data;
+    arrive_user  <= beat_user;
+    beat_free    <= entry_free;
+    restart_east <= win_restart;
+  end
+
   // HUB REGISTER
   logic [LANES-1:0]     expect_first;
   logic                 hub_valid;
@@ -98,10 +120,10 @@ module top_dispatch
   logic [BI_USER_W-1:0] hub_user;
 
   always_ff @(posedge clk) begin
-    hub_first <= expect_first[beat_lane];
-    hub_lane  <= beat_lane;
-    hub_data  <= beat_data;
-    hub_user  <= beat_user;
+    hub_first <= expect_first[arrive_lane];
+    hub_lane  <= arrive_lane;
+    hub_data  <= arrive_data;
+    hub_user  <= arrive_user;
   end
 
   always_ff @(posedge clk) begin
@@ -110,12 +132,12 @@ module top_dispatch
       hub_valid    <= 1'b0;
       hub_push     <= '0;
     end else begin
-      if (beat_valid) begin
-        expect_first[beat_lane] <= beat_last;
+      if (arrive_valid) begin
+        expect_first[arrive_lane] <= arrive_last;
       end
-      hub_valid <= beat_valid;
+      hub_valid <= arrive_valid;
       for (int lane = 0; lane < LANES; lane++) begin
-        hub_push[lane] <= beat_valid && beat_lane == 2'(lane);
+        hub_push[lane] <= arrive_valid && arrive_lane == 2'(lane);
       end
     end
   end
@@ -127,13 +149,15 @@ module top_dispatch
   logic [LANES-1:0]                lane_busy;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    top_gearbox u_gearbox (
+    top_gearbox #(
+      .ENTRIES      (ENTRIES)
+    ) u_gearbox (
       .clk          (clk),
       .rst_n        (rst_n),
       .push         (hub_push[lane]),
       .push_first   (hub_first),
       .push_data    (hub_data),
-      .beat_free    (beat_free[lane]),
+      .beat_free    (entry_free[lane]),
       .header_ready (header_ready[lane]),
       .header       (header[lane]),
       .header_take  (header_take[lane]),
@@ -537,7 +561,7 @@ module top_dispatch
       error_window  <= error_event || (error_window && !clear_pulse);
       engine_blocks <= engine_blocks + ENGINE_W'(capture) - ENGINE_W'(block_out && engine_blocks != '0);
       busy          <= engine_blocks != '0 || head_valid || order_count != '0 || hub_valid
-                    || beat_valid || lane_busy != '0;
+                    || arrive_valid || lane_busy != '0;
     end
   end
 

@@ -2,7 +2,7 @@
 module top_merge
   import tsdf_pkg::*;
 #(
-  parameter int OUT_CREDITS = 5               // beat entries in the west strip
+  parameter int OUT_CREDITS = 8               // beat entries in the west strip
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -21,11 +21,27 @@ module top_merge
   output logic [BEAT_W-1:0]                out_data,
   input  logic                             out_free,
 
-  input  logic                             block_out,
+  input  logic                             block_out,     // from the west strip
+  output logic                             block_seen,
   output logic [31:0]                      blocks_out
 );
 
-  localparam int CREDIT_W = $clog2(OUT_CREDITS + 1);
+  localparam int CREDIT_W  = $clog2(OUT_CREDITS + 1);
+  localparam int BEAT_BITS = 2 + 1 + BO_USER_W + BEAT_W;
+
+  // CAPTURE FROM THE WEST STRIP
+  // Two plain registers on each wire back from u_bo_io, so the placer can
+  // split the distance.
+  logic free_relay;
+  logic free_seen;
+  logic block_relay;
+
+  always_ff @(posedge clk) begin
+    free_relay  <= out_free;
+    free_seen   <= free_relay;
+    block_relay <= block_out;
+    block_seen  <= block_relay;
+  end
 
   // LANE BUFFERS
   logic [LANES-1:0]                head_valid;
@@ -64,8 +80,8 @@ module top_merge
   logic [LANES-1:0]    chosen;
   logic                chosen_valid;
   logic [CREDIT_W-1:0] credits;
-  logic                free_seen;
   logic                send;
+  logic                pack_valid;
 
   assign eligible = head_valid & ~(chosen & {LANES{chosen_valid}});
 
@@ -80,6 +96,9 @@ module top_merge
     end
   end
 
+  // A credit is back 8 registers after the send that spent it (choice, pack,
+  // transport, capture, entry, return, relay, capture), so 8 credits keep one
+  // beat a cycle going.
   assign send     = pick_valid && (credits != '0 || free_seen);
   assign head_pop = chosen & {LANES{chosen_valid}};
 
@@ -89,8 +108,7 @@ module top_merge
       chosen       <= '0;
       chosen_valid <= 1'b0;
       credits      <= CREDIT_W'(OUT_CREDITS);
-      free_seen    <= 1'b0;
-      out_valid    <= 1'b0;
+      pack_valid   <= 1'b0;
     end else begin
       if (send) begin
         next_lane <= pick + 2'd1;
@@ -99,9 +117,8 @@ module top_merge
         chosen[lane] <= pick == 2'(lane);
       end
       chosen_valid <= send;
-      free_seen    <= out_free;
       credits      <= credits + CREDIT_W'(free_seen) - CREDIT_W'(send);
-      out_valid    <= chosen_valid;
+      pack_valid   <= chosen_valid;
     end
   end
 
@@ -109,15 +126,14 @@ module top_merge
   top_counter u_blocks_out (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (block_out),
+    .step  (block_seen),
     .value (blocks_out)
   );
 
   // OUTPUT REGISTER
   // The select is one-hot from a register, so the wide mux is an AND-OR.
-  localparam int BEAT_BITS = 2 + 1 + BO_USER_W + BEAT_W;
-
   logic [BEAT_BITS-1:0] merged;
+  logic [BEAT_BITS-1:0] pack;
 
   always_comb begin
     merged = '0;
@@ -127,7 +143,16 @@ module top_merge
   end
 
   always_ff @(posedge clk) begin
-    {out_lane, out_last, out_user, out_data} <= merged;
+    pack <= merged;
+  end
+
+  // TRANSPORT TO THE WEST STRIP
+  // Plain registers, free to sit anywhere between the hub and u_bo_io. The
+  // valid needs no reset, because the reset lasts longer than it takes to
+  // flush it.
+  always_ff @(posedge clk) begin
+    out_valid <= pack_valid;
+    {out_lane, out_last, out_user, out_data} <= pack;
   end
 
 endmodule

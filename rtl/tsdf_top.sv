@@ -86,10 +86,13 @@ module tsdf_top
   // REGISTER SLAVE
   logic [CF_WORDS-1:0][31:0] shadow;
   logic                      commit_pending;
-  logic                      take;
+  logic                      take_csr;
   logic                      error_clear;
   logic                      aclk_toggle;
   logic                      active_valid;
+  logic                      active_csr;
+  logic                      active_west;
+  logic                      active_east;
   logic                      frame_hold;
   logic                      busy;
   logic                      error_window;
@@ -99,7 +102,6 @@ module tsdf_top
   top_csr u_csr (
     .aclk           (aclk),
     .rst_n          (arst_csr_n),
-    .pin_rst_n      (aresetn),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr[11:2]),
@@ -120,11 +122,11 @@ module tsdf_top
     .irq            (irq),
     .shadow         (shadow),
     .commit_pending (commit_pending),
-    .take           (take),
+    .take           (take_csr),
     .error_clear    (error_clear),
     .aclk_toggle    (aclk_toggle),
     .clk_in_reset   (clk_in_reset),
-    .active_valid   (active_valid),
+    .active_valid   (active_csr),
     .frame_hold     (frame_hold),
     .busy           (busy),
     .error_window   (error_window),
@@ -147,10 +149,13 @@ module tsdf_top
     .aclk_toggle    (aclk_toggle),
     .commit_pending (commit_pending),
     .shadow         (shadow),
-    .take           (take),
+    .take_csr       (take_csr),
     .frame_req      (frame_req),
     .frame_ack      (frame_ack),
     .active_valid   (active_valid),
+    .active_csr     (active_csr),
+    .active_west    (active_west),
+    .active_east    (active_east),
     .frame_rows     (frame_rows),
     .window_mode    (window_mode),
     .cf_valid       (cf_valid),
@@ -169,8 +174,7 @@ module tsdf_top
   top_bi_io u_bi_io (
     .clk        (clk),
     .rst_n      (rst_bi_n),
-    .pin_rst_n  (rst_n),
-    .enable     (active_valid),
+    .enable     (active_west),
     .bi_valid   (bi_valid),
     .bi_ready   (bi_ready),
     .bi_lane    (bi_lane),
@@ -196,8 +200,10 @@ module tsdf_top
   logic [LANES-1:0]                adm_wb;
   logic [ROW_W-1:0]                win_release;
   logic                            win_restart;
+  logic                            restart_east;
   logic [ROW_W:0]                  win_rows;
   logic                            block_out;
+  logic                            block_seen;
 
   top_dispatch u_dispatch (
     .clk          (clk),
@@ -224,8 +230,9 @@ module tsdf_top
     .adm_wb       (adm_wb),
     .win_release  (win_release),
     .win_restart  (win_restart),
+    .restart_east (restart_east),
     .win_rows     (win_rows),
-    .block_out    (block_out),
+    .block_out    (block_seen),
     .frame_hold   (frame_hold),
     .busy         (busy),
     .error_window (error_window),
@@ -262,13 +269,13 @@ module tsdf_top
     .out_data   (out_data),
     .out_free   (out_free),
     .block_out  (block_out),
+    .block_seen (block_seen),
     .blocks_out (blocks_out)
   );
 
   top_bo_io u_bo_io (
     .clk       (clk),
     .rst_n     (rst_bo_n),
-    .pin_rst_n (rst_n),
     .out_valid (out_valid),
     .out_lane  (out_lane),
     .out_last  (out_last),
@@ -293,9 +300,8 @@ module tsdf_top
   top_di_io u_di_io (
     .clk       (clk),
     .rst_n     (rst_di_n),
-    .pin_rst_n (rst_n),
-    .enable    (active_valid),
-    .restart   (win_restart),
+    .enable    (active_east),
+    .restart   (restart_east),
     .di_valid  (di_valid),
     .di_ready  (di_ready),
     .di_sof    (di_sof),
