@@ -9,6 +9,7 @@ LEVELS := tsdf_lane tsdf_depth tsdf_top
 PARTITIONS := tsdf_lane tsdf_depth
 
 include tools/tools.mk
+include tools/equiv.mk
 
 .PHONY: all place synth floorplan abstract early check check-fails clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
 .DELETE_ON_ERROR:
@@ -215,6 +216,7 @@ slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/report.done)
 ci: test-model lock bench
 	$(MAKE) -j2 place NUM_CORES=$(NUM_CORES)
 	$(MAKE) check check-fails slack
+	$(MAKE) equiv equiv-fails NUM_CORES=$(NUM_CORES)
 	$(MAKE) -j3 early
 
 # PICTURE
