@@ -1,0 +1,2684 @@
+// Self-checking top-level testbench of the TSDF integration engine.
+module tsdf_tb;
+
+  import tsdf_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic        clk = 1'b0;
+  logic        aclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        aresetn = 1'b0;
+  real         period_ns;
+  int unsigned half_ps;
+
+  // PORTS
+  logic         bi_valid = 1'b0;
+  logic [3:0]   bi_ready;
+  logic [1:0]   bi_lane = 2'd0;
+  logic         bi_last = 1'b0;
+  logic [255:0] bi_data = '0;
+  logic [56:0]  bi_user = '0;
+  logic         bo_valid;
+  logic         bo_ready = 1'b0;
+  logic [1:0]   bo_lane;
+  logic         bo_last;
+  logic [255:0] bo_data;
+  logic [36:0]  bo_user;
+  logic         di_valid = 1'b0;
+  logic         di_ready;
+  logic         di_sof = 1'b0;
+  logic [127:0] di_data = '0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic [2:0]   s_axi_awprot = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic [2:0]   s_axi_arprot = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  tsdf_top dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .bi_valid      (bi_valid),
+    .bi_ready      (bi_ready),
+    .bi_lane       (bi_lane),
+    .bi_last       (bi_last),
+    .bi_data       (bi_data),
+    .bi_user       (bi_user),
+    .bo_valid      (bo_valid),
+    .bo_ready      (bo_ready),
+    .bo_lane       (bo_lane),
+    .bo_last       (bo_last),
+    .bo_data       (bo_data),
+    .bo_user       (bo_user),
+    .di_valid      (di_valid),
+    .di_ready      (di_ready),
+    .di_sof        (di_sof),
+    .di_data       (di_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN CONTROL
+  string       test_name;
+  string       run_name;
+  int          seed;
+  int          cycle;
+  int          acycle;
+  int          failures;
+  int          detail_count;
+  int          printed;
+  bit          hung;
+  bit          figure_printed;
+  int          bad_blocks;
+  int          max_cycles;
+  bit          finished;
+  tb_random    rng [8];
+
+  localparam int RNG_SCENE = 0;
+  localparam int RNG_SOURCE = 1;
+  localparam int RNG_DEPTH = 2;
+  localparam int RNG_SINK = 3;
+  localparam int RNG_AXI = 4;
+  localparam int RNG_VOXEL = 5;
+
+  localparam int INIT_HASH = 0;
+  localparam int INIT_RANDOM = 1;
+
+  localparam int ERR_NO = 0;
+  localparam int ERR_YES = 1;
+  localparam int ERR_EITHER = 2;
+
+  localparam int RESP_ABORTED = -1;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+
+  // Cycles for a pin reset to reach the ports: the clk domain is in reset
+  // no later than 8 cycles after rst_n falls; the aclk domain is given half
+  // of the minimum aresetn length.
+  localparam int CLK_GRACE = 8;
+  localparam int ACLK_GRACE = 8;
+  localparam int STALL_LIMIT = 3000;   // cycles without any stream transfer the bench did not cause
+
+  // RULES OF THE SPECIFICATION
+  localparam string S_BI_PERMIT  = "Block input stream: a lane-k beat only in a cycle after one with bi_ready[k] high";
+  localparam string S_FRAME_RULE = "Block input stream: a frame_start header after every header of the previous frame, before any other of its own";
+  localparam string S_HOLD_LANE  = "Block input stream: a lane whose ready is low never stalls the others";
+  localparam string S_OUT_USER   = "Block output stream: bo_user holds {err, bz, by, bx} of the block on every beat";
+  localparam string S_OUT_BLOCK  = "Block output stream: every block back in the same beat format, in order per lane";
+  localparam string S_OUT_ERR    = "Depth window interlock: a block is error-flagged at the capture of its header when";
+  localparam string S_HANDSHAKE  = "Conventions: once raised, a valid stays high and its data stays stable until the transfer";
+  localparam string S_ARITH      = "Voxel arithmetic";
+  localparam string S_ERR_VOXEL  = "Depth window interlock: an error-flagged block is processed with every voxel written back unchanged";
+  localparam string S_ERR_ADMIT  = "Depth window interlock: an error-flagged block is admitted at once, since it reads no depth";
+  localparam string S_PROGRESS   = "Depth window interlock: no block can wait for rows that a later block holds";
+  localparam string S_DEPTH_HOLD = "Depth stream: di_ready falls once the top's buffer (at most 24 beats) is full";
+  localparam string S_RST_QUIET  = "Resets: in clk reset and 8 cycles after, bi_ready, di_ready and bo_valid are low";
+  localparam string S_ARST_QUIET = "Resets: in aclk reset and 4 aclk cycles after, AXI readies, bvalid, rvalid and irq are low";
+  localparam string S_RST_TABLE  = "Resets: rst_n clears ACTIVE_VALID, ERROR, BLOCKS_OUT, ERROR_BLOCKS, FRAME_HOLD, keeps shadow and CTRL";
+  localparam string S_ARST_TABLE = "Resets: aresetn clears shadow and CTRL, keeps the active configuration and clk-domain state";
+  localparam string S_FIRST_RDY  = "Resets: a transfer offered in the first cycle in which the ready is high is accepted";
+  localparam string S_NOT_ACTIVE = "Configuration and frames: bi_ready and di_ready are low while ACTIVE_VALID is 0";
+  localparam string S_COMMIT_NOW = "Configuration and frames: while ACTIVE_VALID is 0, a pending commit is applied at once";
+  localparam string S_COMMIT_FS  = "Configuration and frames: applying a commit clears CTRL.COMMIT";
+  localparam string S_REG_RESET  = "Register map: reset values";
+  localparam string S_REG_RW     = "Register map: RW registers read back what was written";
+  localparam string S_REG_RES    = "Register map: bits not named read as 0 and ignore writes";
+  localparam string S_REG_ADDR   = "Register map: address bits 1:0 are ignored";
+  localparam string S_REG_WSTRB  = "Register map: writes honour wstrb byte by byte";
+  localparam string S_REG_SLVERR = "Register map: an address not listed, or a write to a read-only register, answers SLVERR with no effect";
+  localparam string S_REG_OKAY   = "Register map: a listed register answers OKAY";
+  localparam string S_CTRL       = "Register map, CTRL: writing 1 sets the pending commit, writing 0 has no effect";
+  localparam string S_COMMIT_HS  = "Register map: a commit takes effect as pending once both write handshakes have completed";
+  localparam string S_IN_RESET   = "Register map: while the clk domain is in reset, STATUS, ERROR, counter reads and ERROR, CTRL.COMMIT writes answer SLVERR with no effect";
+  localparam string S_RESET_WIN  = "Register map: in reset from no later than 8 cycles after rst_n falls until no later than 16 after it rises";
+  localparam string S_COUNTERS   = "Register map: BLOCKS_OUT and ERROR_BLOCKS count blocks out and error-flagged blocks";
+  localparam string S_STATUS     = "Register map, STATUS: FRAME_HOLD, a frame-start block is held; BUSY, some block is in the engine";
+  localparam string S_ERROR_BIT  = "Register map, ERROR: WINDOW, a block was error-flagged";
+  localparam string S_IRQ        = "Register map: irq is IRQ_EN and ERROR.WINDOW";
+  localparam string S_SAME_EDGE  = "Concurrent accesses: a read and a write of one register on one edge, the read returns the old value";
+  localparam string S_STATUS_CTL = "Concurrent accesses: a CTRL write and a STATUS read on one edge, the read returns COMMIT_PENDING from before";
+  localparam string S_W1C        = "Concurrent accesses: ERROR.WINDOW W1C acts in exactly one clk cycle, an error in that cycle or later leaves it set";
+  localparam string S_GOAL       = "throughput goal of the workload, 875 per mille";
+  localparam string S_BENCH      = "bench setup";
+
+  // Every failure names the run, the cycle and the rule of the specification
+  // it checks; rule is a short quote, prefixed by its section.
+  function automatic void fail(string rule, string what);
+    failures = failures + 1;
+    printed = printed + 1;
+    if (printed <= 200)
+      $display("[%0d] BENCH FAIL %s: %s [spec %s]", cycle, run_name, what, rule);
+  endfunction
+
+  // Per-beat mismatches print only the first few, and count as failures.
+  function automatic void fail_detail(string rule, string what);
+    detail_count = detail_count + 1;
+    if (detail_count <= 24)
+      fail(rule, what);
+    else
+      failures = failures + 1;
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0d] %s", cycle, what);
+  endfunction
+
+  function automatic logic [31:0] rand32(int stream);
+    return rng[stream].bits();
+  endfunction
+
+  function automatic int rand_range(int stream, int low, int high);
+    return rng[stream].range(low, high);
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return rand_range(stream, 0, 99) < percent;
+  endfunction
+
+  function automatic logic [56:0] rand57(int stream);
+    logic [63:0] value;
+    value = {rand32(stream), rand32(stream)};
+    return value[56:0];
+  endfunction
+
+  function automatic logic [127:0] rand128(int stream);
+    return {rand32(stream), rand32(stream), rand32(stream), rand32(stream)};
+  endfunction
+
+  // CLOCK GENERATION
+  // Delays are built from constant steps because a computed delay is refused by
+  // the simulator's default warnings; the unit is the simulator's default.
+  task automatic wait_units(int unsigned count);
+    if (count[11]) #2048;
+    if (count[10]) #1024;
+    if (count[9]) #512;
+    if (count[8]) #256;
+    if (count[7]) #128;
+    if (count[6]) #64;
+    if (count[5]) #32;
+    if (count[4]) #16;
+    if (count[3]) #8;
+    if (count[2]) #4;
+    if (count[1]) #2;
+    if (count[0]) #1;
+  endtask
+
+  initial begin
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ps = int'(period_ns * 500.0);
+    if (half_ps < 1)
+      half_ps = 1;
+    // The sign-off period takes one constant step per half cycle, which
+    // simulates much faster than the binary steps used for other periods.
+    if (half_ps == 370) begin
+      forever begin
+        #370;
+        clk = 1'b1;
+        aclk = ~aclk;
+        #370;
+        clk = 1'b0;
+      end
+    end else begin
+      forever begin
+        wait_units(half_ps);
+        clk = 1'b1;
+        aclk = ~aclk;
+        wait_units(half_ps);
+        clk = 1'b0;
+      end
+    end
+  end
+
+  // SCENE STORAGE
+  cfg_t        frm_cfg [$];
+  bit          frm_commit [$];
+  int          frm_pixels [$];     // first pixel of the frame in depth_pixel
+  int          frm_blocks [$];     // blocks of the frame
+  int          frm_sent [$];       // headers of the frame transferred
+  int          frm_depth_start [$];  // cycle the di_sof beat of the frame was taken
+  int          frm_depth_beats [$];  // beats of the frame taken
+  logic [15:0] depth_pixel [$];
+
+  logic [56:0] blk_header [$];
+  int          blk_lane [$];
+  int          blk_frame [$];
+  int          blk_err [$];        // predicted at capture
+  int          blk_seen_err [$];   // reported by the design
+  int          blk_pause [$];      // idle cycles of the whole stream before the header
+  int          blk_in_done [$];    // cycle of the last input beat
+  int          blk_out_first [$];  // cycle of the first output beat
+  int          blk_out_done [$];
+  logic [31:0] blk_sum_ref [$];    // workload checksum, or 0
+  bit          blk_has_sum [$];
+  int          blk_bad [$];        // beats with a voxel mismatch
+  logic [31:0] blk_sum_out [$];
+  logic [31:0] blk_sum_own [$];
+  logic [31:0] vox_in [$];
+  logic [31:0] vox_ok [$];
+
+  // SOURCE STATE
+  int          lane_q [4][$];
+  int          lane_beat [4];
+  int          hdr_q [$];
+  int          frames_released;
+  int          scene_epoch;
+  int          src_pause;
+  int          src_last_lane;
+  int          src_gap_pct;
+  bit          src_round_robin;
+  logic [3:0]  bi_permit;         // bi_ready as sampled on the last clk edge
+  int          first_ready [4];   // first cycle with bi_ready high since the mark
+  int          first_beat;        // first beat since the mark
+  int          src_idle_ready;    // idle cycles with a beat due but no bi_ready on its lane
+  int          src_idle_order;    // idle cycles with every queued block behind a header of another lane
+  bit          src_rule_frame;    // breaks the frame-start rule on purpose
+  bit          src_rule_permit;   // acts on bi_ready of the same cycle, on purpose
+  int          src_stall [4];
+  int          src_beats;
+
+  // DEPTH SOURCE STATE
+  logic [127:0] dq_data [$];
+  bit           dq_sof [$];
+  int           dq_frame [$];
+  int           held_frame;      // frame whose di_sof beat went in last
+  int           held_beats;      // beats taken since, while its first header is not in
+  int           held_limit = 32; // 8 in the loader's input buffer and 24 in the top's
+  int           dq_gap [$];
+  int           di_gap_pct;
+  int           di_beats;
+
+  // OUTPUT STATE
+  int          exp_q [4][$];
+  int          out_beat [4];
+  int          bo_ready_pct;
+  int          blocks_out_model;
+  int          err_blocks_model;
+  bit          error_seen;
+  int          out_beats;
+  int          out_beats_lane [4];
+  int          out_idle [4];
+
+  // CAPTURE STATE
+  int          cap_q [$];
+  bit          first_after_reset;
+  int          frame_floor;       // first frame after the last clk reset
+
+  // THROUGHPUT
+  bit          tp_armed;
+  int          tp_first;
+  int          tp_last;
+
+  // RESET TRACKING
+  int          clk_low_cycles;
+  int          clk_high_cycles;
+  bit          clk_judge;
+  int          aclk_low_cycles;
+  int          aclk_high_cycles;
+  bit          aclk_judge;
+  int          last_progress;
+
+  // AXI STATE
+  logic [31:0] shadow_img [20];
+  bit          irq_en_img;
+  bit          shadow_known;     // shadow_img matches the design
+  int          axi_epoch;
+  bit          axi_fast;
+  int          force_delay_aw = -1;
+  int          force_delay_w = -1;
+  time         aw_edge;
+  time         w_edge;
+  time         ar_edge;
+  bit          commit_outstanding;
+
+  // FRAMES AND BLOCKS
+  function automatic int new_frame(cfg_t cfg, bit commit);
+    int base;
+    base = depth_pixel.size();
+    frm_cfg.push_back(cfg);
+    frm_commit.push_back(commit);
+    frm_pixels.push_back(base);
+    frm_blocks.push_back(0);
+    frm_sent.push_back(0);
+    frm_depth_start.push_back(-1);
+    frm_depth_beats.push_back(0);
+    for (int n = 0; n < frame_width(cfg) * frame_height(cfg); n++)
+      depth_pixel.push_back(16'd0);
+    return frm_cfg.size() - 1;
+  endfunction
+
+  function automatic logic [15:0] pixel(int frame, longint u, longint v);
+    int width;
+    int index;
+    width = frame_width(frm_cfg[frame]);
+    index = frm_pixels[frame] + int'(v) * width + int'(u);
+    return depth_pixel[index];
+  endfunction
+
+  // Surface as a plane in depth with a slope along rows, noise and holes.
+  function automatic void fill_depth(int frame, int depth_mm, int slope_per_row, int noise_mm, int hole_pct);
+    int width;
+    int height;
+    int value;
+    width = frame_width(frm_cfg[frame]);
+    height = frame_height(frm_cfg[frame]);
+    for (int v = 0; v < height; v++) begin
+      for (int u = 0; u < width; u++) begin
+        value = depth_mm + (slope_per_row * (v - height / 2)) / 16 + rand_range(RNG_SCENE, -noise_mm, noise_mm);
+        if (chance(RNG_SCENE, hole_pct) || value < 0)
+          value = 0;
+        if (value > 65535)
+          value = 65535;
+        depth_pixel[frm_pixels[frame] + v * width + u] = value[15:0];
+      end
+    end
+  endfunction
+
+  function automatic logic [127:0] depth_beat(int frame, int index);
+    logic [127:0] beat;
+    for (int k = 0; k < 8; k++)
+      beat[16 * k +: 16] = depth_pixel[frm_pixels[frame] + index * 8 + k];
+    return beat;
+  endfunction
+
+  // Queues the whole frame on the depth stream, with idle cycles before its
+  // first beat and, if asked, before the beat that opens row pause_row.
+  function automatic void queue_depth(int frame, int gap_first, int pause_row, int pause_cycles);
+    int beats;
+    int per_row;
+    per_row = frame_width(frm_cfg[frame]) / 8;
+    beats = per_row * frame_height(frm_cfg[frame]);
+    for (int n = 0; n < beats; n++) begin
+      dq_data.push_back(depth_beat(frame, n));
+      dq_sof.push_back(n == 0);
+      dq_frame.push_back(frame);
+      if (n == 0)
+        dq_gap.push_back(gap_first);
+      else if (n == pause_row * per_row)
+        dq_gap.push_back(pause_cycles);
+      else
+        dq_gap.push_back(0);
+    end
+  endfunction
+
+  // Rows past FRAME_H - 1 at the end of a frame, for the loader to discard.
+  function automatic void queue_depth_rows(int frame, int rows);
+    for (int n = 0; n < rows * frame_width(frm_cfg[frame]) / 8; n++) begin
+      dq_data.push_back(rand128(RNG_DEPTH));
+      dq_sof.push_back(1'b0);
+      dq_gap.push_back(0);
+      dq_frame.push_back(frame);
+    end
+  endfunction
+
+  // Beats without di_sof, for the loader to discard.
+  function automatic void queue_depth_junk(int beats);
+    for (int n = 0; n < beats; n++) begin
+      dq_data.push_back(rand128(RNG_DEPTH));
+      dq_sof.push_back(1'b0);
+      dq_gap.push_back(0);
+      dq_frame.push_back(-1);
+    end
+  endfunction
+
+  function automatic bit header_rule2(cfg_t cfg, logic [56:0] header);
+    int v_lo;
+    int v_hi;
+    v_lo = header_v_lo(header);
+    v_hi = header_v_hi(header);
+    return (v_hi - v_lo >= window_rows(cfg)) || (v_hi < v_lo) || (v_hi >= frame_height(cfg));
+  endfunction
+
+  // Expected voxels when the block is not error-flagged.
+  function automatic void compute_block(int id);
+    cfg_t        cfg;
+    longint      v_lo;
+    longint      v_hi;
+    geom_t       geom;
+    logic [56:0] header;
+    longint      u;
+    longint      v;
+    longint      zh;
+    int          base;
+    int          width;
+    int          height;
+    int          frame;
+    logic [31:0] voxel;
+    frame = blk_frame[id];
+    cfg = frm_cfg[frame];
+    header = blk_header[id];
+    geom = block_geom(cfg, header);
+    width = frame_width(cfg);
+    height = frame_height(cfg);
+    base = id * 512;
+    v_lo = longint'(header_v_lo(header));
+    v_hi = longint'(header_v_hi(header));
+    for (int n = 0; n < 512; n++) begin
+      voxel = vox_in[base + n];
+      if (project(geom, n % 8, (n / 8) % 8, n / 64, u, v, zh)) begin
+        if (u >= 0 && u < longint'(width) && v >= v_lo && v <= v_hi && v < longint'(height))
+          voxel = update_voxel(cfg, voxel, pixel(frame, u, v), zh);
+      end
+      vox_ok[base + n] = voxel;
+    end
+  endfunction
+
+  // Expected voxels are computed at the capture of the header, once the
+  // depth frame and the header are final.
+  function automatic int add_block(int frame, logic [56:0] header, int lane, int init, int pause);
+    int                 id;
+    cfg_t               cfg;
+    logic [15:0]        w_max;
+    logic [511:0][31:0] voxels;
+    cfg = frm_cfg[frame];
+    w_max = cfg[CFG_WEIGHT][31:16];
+    id = blk_header.size();
+    blk_header.push_back(header);
+    blk_lane.push_back(lane);
+    blk_frame.push_back(frame);
+    blk_err.push_back(ERR_EITHER);
+    blk_seen_err.push_back(-1);
+    blk_pause.push_back(pause);
+    blk_in_done.push_back(-1);
+    blk_out_first.push_back(-1);
+    blk_out_done.push_back(-1);
+    blk_sum_ref.push_back(32'd0);
+    blk_has_sum.push_back(1'b0);
+    blk_bad.push_back(0);
+    blk_sum_out.push_back(32'd0);
+    blk_sum_own.push_back(32'd0);
+    voxels = block_voxels(header, init == INIT_RANDOM, w_max, {rand32(RNG_VOXEL), rand32(RNG_VOXEL)});
+    for (int n = 0; n < 512; n++) begin
+      vox_in.push_back(voxels[n]);
+      vox_ok.push_back(32'd0);
+    end
+    frm_blocks[frame] = frm_blocks[frame] + 1;
+    lane_q[lane].push_back(id);
+    hdr_q.push_back(id);
+    return id;
+  endfunction
+
+  function automatic void set_rows(int id, int v_lo, int v_hi);
+    blk_header[id][45:36] = v_lo[9:0];
+    blk_header[id][55:46] = v_hi[9:0];
+  endfunction
+
+
+  // CONFIGURATION BUILDER
+
+
+  function automatic real rand_real(int stream, real low, real high);
+    return low + (high - low) * real'(rand_range(stream, 0, 100000)) / 100000.0;
+  endfunction
+
+  // Blocks of a grid around the optical axis that project into the frame, in
+  // projection order. Heights of a window or more come out error-flagged.
+  function automatic int grid_blocks(int frame, int bx_lo, int bx_hi, int by_lo, int by_hi, int bz_lo, int bz_hi,
+                                     int max_count, int lane_mode, int init);
+    cfg_t cfg;
+    int   v_lo;
+    int   v_hi;
+    int   found_lo [$];
+    int   found_hi [$];
+    int   found_x [$];
+    int   found_y [$];
+    int   found_z [$];
+    int   order [$];
+    int   pick;
+    int   lane;
+    int   id;
+    int   added;
+    cfg = frm_cfg[frame];
+    for (int bz = bz_lo; bz <= bz_hi; bz++) begin
+      for (int by = by_lo; by <= by_hi; by++) begin
+        for (int bx = bx_lo; bx <= bx_hi; bx++) begin
+          if (block_rows(cfg, bx, by, bz, v_lo, v_hi) > 0) begin
+            found_lo.push_back(v_lo);
+            found_hi.push_back(v_hi);
+            found_x.push_back(bx);
+            found_y.push_back(by);
+            found_z.push_back(bz);
+          end
+        end
+      end
+    end
+    for (int n = 0; n < found_lo.size(); n++)
+      order.push_back(n);
+    while (order.size() > max_count)
+      order.delete(rand_range(RNG_SCENE, 0, order.size() - 1));
+    // insertion sort on v_lo keeps the projection order
+    for (int a = 1; a < order.size(); a++) begin
+      pick = order[a];
+      for (int b = a; b > 0 && found_lo[order[b - 1]] > found_lo[pick]; b--) begin
+        order[b] = order[b - 1];
+        order[b - 1] = pick;
+      end
+    end
+    added = 0;
+    foreach (order[n]) begin
+      pick = order[n];
+      lane = (lane_mode < 0) ? rand_range(RNG_SCENE, 0, 3) : (lane_mode + n) % 4;
+      id = add_block(frame, make_header(found_x[pick], found_y[pick], found_z[pick], found_lo[pick], found_hi[pick],
+                                        n == 0), lane, init, 0);
+      added = added + 1;
+    end
+    return added;
+  endfunction
+
+  // ERROR PREDICTION
+  // Enumerates the reservation states the design can be in at the capture of a
+  // header: per lane, which of its last three blocks still hold a reservation,
+  // and whether an earlier block of unknown outcome was flagged.
+  function automatic int predict_err(int id);
+    cfg_t        cfg;
+    logic [56:0] header;
+    int          v_lo;
+    int          window;
+    int          win [$];
+    int          win_lane_count [4];
+    int          win_lane_pos [$];
+    int          amb [$];
+    int          lane_states;
+    int          combos;
+    int          outcome;
+    int          suffix [4];
+    int          rest;
+    bit          flagged_in [$];
+    bit          any_reserved;
+    int          release_row;
+    bit          rule;
+    bit          found;
+    bit          lane_found;
+    int          last_low;
+    int          last_high;
+    int          pos;
+    int          amb_index;
+    cfg = frm_cfg[blk_frame[id]];
+    header = blk_header[id];
+    if (header_rule2(cfg, header))
+      return ERR_YES;
+    v_lo = header_v_lo(header);
+    window = window_rows(cfg);
+    for (int l = 0; l < 4; l++)
+      win_lane_count[l] = 0;
+    for (int n = cap_q.size() - 1; n >= 0 && win.size() < 12; n--) begin
+      if (win_lane_count[blk_lane[cap_q[n]]] < 3) begin
+        win.push_front(n);
+        win_lane_pos.push_front(win_lane_count[blk_lane[cap_q[n]]]);
+        win_lane_count[blk_lane[cap_q[n]]] = win_lane_count[blk_lane[cap_q[n]]] + 1;
+      end
+    end
+    foreach (win[n])
+      if (blk_err[cap_q[win[n]]] == ERR_EITHER)
+        amb.push_back(n);
+    if (amb.size() > 6)
+      return ERR_EITHER;
+    lane_states = 1;
+    for (int l = 0; l < 4; l++)
+      lane_states = lane_states * (win_lane_count[l] + 1);
+    combos = lane_states << amb.size();
+    outcome = 0;
+    for (int c = 0; c < combos; c++) begin
+      rest = c >> amb.size();
+      for (int l = 0; l < 4; l++) begin
+        suffix[l] = rest % (win_lane_count[l] + 1);
+        rest = rest / (win_lane_count[l] + 1);
+      end
+      flagged_in.delete();
+      amb_index = 0;
+      foreach (win[n]) begin
+        if (blk_err[cap_q[win[n]]] == ERR_EITHER) begin
+          flagged_in.push_back(c[amb_index]);
+          amb_index = amb_index + 1;
+        end else begin
+          flagged_in.push_back(blk_err[cap_q[win[n]]] == ERR_YES);
+        end
+      end
+      any_reserved = 1'b0;
+      release_row = 1 << 20;
+      rule = 1'b0;
+      foreach (win[n]) begin
+        // win_lane_pos counts from the newest block of its lane
+        if (win_lane_pos[n] < suffix[blk_lane[cap_q[win[n]]]] && !flagged_in[n]) begin
+          any_reserved = 1'b1;
+          if (header_v_lo(blk_header[cap_q[win[n]]]) < release_row)
+            release_row = header_v_lo(blk_header[cap_q[win[n]]]);
+          if (v_lo + window <= header_v_hi(blk_header[cap_q[win[n]]]))
+            rule = 1'b1;
+        end
+      end
+      if (!any_reserved) begin
+        // With nothing reserved release_row keeps its last value, the v_lo of
+        // the last reservation to end, which is the newest unflagged block of
+        // some lane because a lane ends its blocks in order.
+        last_low = 1 << 20;
+        last_high = 0;
+        found = 1'b0;
+        for (int l = 0; l < 4; l++) begin
+          lane_found = 1'b0;
+          for (int n = cap_q.size() - 1; n >= 0 && !lane_found; n--) begin
+            if (blk_lane[cap_q[n]] == l) begin
+              pos = -1;
+              foreach (win[w])
+                if (win[w] == n)
+                  pos = w;
+              if (pos >= 0 ? !flagged_in[pos] : blk_err[cap_q[n]] == ERR_NO) begin
+                lane_found = 1'b1;
+                found = 1'b1;
+                if (header_v_lo(blk_header[cap_q[n]]) < last_low)
+                  last_low = header_v_lo(blk_header[cap_q[n]]);
+                if (header_v_lo(blk_header[cap_q[n]]) > last_high)
+                  last_high = header_v_lo(blk_header[cap_q[n]]);
+              end else if (pos < 0 && blk_err[cap_q[n]] == ERR_EITHER) begin
+                lane_found = 1'b1;
+                outcome = 3;
+              end
+            end
+          end
+        end
+        if (found && v_lo < last_low)
+          rule = 1'b1;
+        else if (found && v_lo < last_high)
+          outcome = 3;
+      end else if (v_lo < release_row) begin
+        rule = 1'b1;
+      end
+      outcome = outcome | (rule ? 2 : 1);
+    end
+    if (outcome == 1)
+      return ERR_NO;
+    if (outcome == 2)
+      return ERR_YES;
+    return ERR_EITHER;
+  endfunction
+
+  // Source ordering rules, checked on the bench's own stream.
+  function automatic void check_source_header(int id);
+    int frame;
+    frame = blk_frame[id];
+    if (blk_header[id][56]) begin
+      for (int f = frame_floor; f < frame; f++)
+        if (frm_sent[f] != frm_blocks[f])
+          fail(S_FRAME_RULE, $sformatf("source: frame-start header of block %0d passed %0d headers of frame %0d",
+                                       id, frm_blocks[f] - frm_sent[f], f));
+      if (frm_sent[frame] != 0)
+        fail(S_FRAME_RULE, $sformatf("source: frame-start header of block %0d after other headers of its frame", id));
+    end else if (!first_after_reset) begin
+      if (frm_sent[frame] == 0)
+        fail(S_FRAME_RULE, $sformatf("source: block %0d of frame %0d ahead of its frame-start header", id, frame));
+    end
+    frm_sent[frame] = frm_sent[frame] + 1;
+  endfunction
+
+  function automatic void capture_header(int id);
+    if (blk_header[id][56] || first_after_reset)
+      cap_q.delete();
+    check_source_header(id);
+    first_after_reset = 1'b0;
+    compute_block(id);
+    blk_err[id] = predict_err(id);
+    cap_q.push_back(id);
+    exp_q[blk_lane[id]].push_back(id);
+  endfunction
+
+  // STREAM FLUSH AT A CLOCK RESET
+  function automatic void flush_streams();
+    for (int l = 0; l < 4; l++) begin
+      lane_q[l].delete();
+      exp_q[l].delete();
+      lane_beat[l] = 0;
+      out_beat[l] = 0;
+    end
+    hdr_q.delete();
+    cap_q.delete();
+    dq_data.delete();
+    dq_sof.delete();
+    dq_gap.delete();
+    dq_frame.delete();
+    held_frame = -1;
+    frames_released = frm_cfg.size();
+    frame_floor = frm_cfg.size();
+    scene_epoch = scene_epoch + 1;
+    first_after_reset = 1'b1;
+    blocks_out_model = 0;
+    err_blocks_model = 0;
+    error_seen = 1'b0;
+    src_pause = 0;
+  endfunction
+
+  function automatic int blocks_pending();
+    int count;
+    count = 0;
+    for (int l = 0; l < 4; l++)
+      count = count + lane_q[l].size() + exp_q[l].size();
+    return count;
+  endfunction
+
+  // BLOCK SOURCE
+  function automatic bit lane_eligible(int lane);
+    int id;
+    if (lane_q[lane].size() == 0)
+      return 1'b0;
+    id = lane_q[lane][0];
+    if (lane_beat[lane] != 0)
+      return 1'b1;
+    if (blk_frame[id] >= frames_released)
+      return 1'b0;
+    if (src_rule_frame && blk_header[id][56])
+      return 1'b1;
+    return hdr_q.size() > 0 && hdr_q[0] == id;
+  endfunction
+
+  // bi_ready is a permission for the next cycle, so the beat driven here for
+  // the coming edge depends only on bi_ready as sampled on the last edge.
+  always @(negedge clk) begin
+    int     candidates [$];
+    int     lane;
+    int     id;
+    int     beat;
+    bit     present;
+    logic [255:0] data;
+    logic [56:0]  junk;
+    candidates.delete();
+    present = 1'b0;
+    lane = 0;
+    if (rst_n === 1'b1) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_eligible(l) && (src_rule_permit ? bi_ready[l] === 1'b1 : bi_permit[l]))
+          candidates.push_back(l);
+        if (lane_eligible(l) && !bi_permit[l])
+          src_stall[l] = src_stall[l] + 1;
+      end
+      // a pause starts when its block's header is the next one due
+      if (src_pause == 0 && hdr_q.size() > 0 && blk_pause[hdr_q[0]] > 0 && blk_frame[hdr_q[0]] < frames_released) begin
+        src_pause = blk_pause[hdr_q[0]];
+        blk_pause[hdr_q[0]] = 0;
+      end
+      if (src_pause > 0) begin
+        src_pause = src_pause - 1;
+      end else if (candidates.size() > 0 && !chance(RNG_SOURCE, src_gap_pct)) begin
+        present = 1'b1;
+        if (src_round_robin) begin
+          lane = candidates[0];
+          foreach (candidates[n])
+            if (candidates[n] > src_last_lane) begin
+              lane = candidates[n];
+              break;
+            end
+        end else begin
+          lane = candidates[rand_range(RNG_SOURCE, 0, candidates.size() - 1)];
+        end
+      end
+    end
+    if (tp_armed && tp_first >= 0 && !present && rst_n === 1'b1) begin
+      if (lane_eligible(0) || lane_eligible(1) || lane_eligible(2) || lane_eligible(3))
+        src_idle_ready = src_idle_ready + 1;
+      else if (lane_q[0].size() + lane_q[1].size() + lane_q[2].size() + lane_q[3].size() > 0)
+        src_idle_order = src_idle_order + 1;
+    end
+    if (present) begin
+      id = lane_q[lane][0];
+      beat = lane_beat[lane];
+      for (int x = 0; x < 8; x++)
+        data[32 * x +: 32] = vox_in[id * 512 + beat * 8 + x];
+      bi_valid <= 1'b1;
+      bi_lane <= 2'(lane);
+      bi_last <= (beat == 63);
+      bi_data <= data;
+      bi_user <= (beat == 0) ? blk_header[id] : rand57(RNG_SOURCE);
+      src_last_lane = lane;
+    end else begin
+      junk = rand57(RNG_SOURCE);
+      bi_valid <= 1'b0;
+      bi_lane <= junk[1:0];
+      bi_last <= junk[2];
+      bi_user <= junk;
+    end
+  end
+
+  // MONITORS, DEPTH SOURCE AND OUTPUT SINK
+  logic         bo_hold;
+  logic [295:0] bo_hold_value;
+
+  always @(posedge clk) begin
+    int          lane;
+    int          id;
+    int          beat;
+    int          err;
+    logic [31:0] got;
+    logic [31:0] want;
+    logic [31:0] sum;
+    bit          bad;
+    bit          waiting;
+    bit          quiet;
+    logic [127:0] junk;
+    cycle = cycle + 1;
+
+    // reset tracking
+    if (rst_n === 1'b0) begin
+      clk_low_cycles = clk_low_cycles + 1;
+      clk_high_cycles = 0;
+      if (clk_low_cycles >= CLK_GRACE)
+        clk_judge = 1'b1;
+    end else begin
+      clk_high_cycles = clk_high_cycles + 1;
+      clk_low_cycles = 0;
+    end
+    quiet = clk_judge && ((rst_n === 1'b0 && clk_low_cycles >= CLK_GRACE) || (rst_n === 1'b1 && clk_high_cycles <= 8));
+    if (quiet && (bi_ready !== 4'd0 || di_ready !== 1'b0 || bo_valid !== 1'b0))
+      fail(S_RST_QUIET, $sformatf("bi_ready %b di_ready %b bo_valid %b, %0d cycles after rst_n rose",
+                                  bi_ready, di_ready, bo_valid, clk_high_cycles));
+    if (clk_judge && (rst_n === 1'b1 || clk_low_cycles >= CLK_GRACE))
+      if ($isunknown({bi_ready, di_ready, bo_valid}))
+        fail(S_RST_QUIET, $sformatf("unknown value on bi_ready %b di_ready %b bo_valid %b", bi_ready, di_ready,
+                                    bo_valid));
+
+    // block input transfer
+    // The source never holds a beat: each one presented transfers, so a beat
+    // the design could not take shows as a lost or shifted block below.
+    if (rst_n === 1'b1 && bi_valid === 1'b1) begin
+      lane = int'(bi_lane);
+      if (!bi_permit[lane])
+        fail(S_BI_PERMIT, $sformatf("source: lane %0d beat without bi_ready in the cycle before", lane));
+      if (lane_q[lane].size() == 0) begin
+        fail(S_BENCH, $sformatf("source: lane %0d beat with no block queued", lane));
+      end else begin
+        id = lane_q[lane][0];
+        beat = lane_beat[lane];
+        if (beat == 0) begin
+          if (hdr_q.size() > 0 && hdr_q[0] == id)
+            void'(hdr_q.pop_front());
+          else
+            foreach (hdr_q[n])
+              if (hdr_q[n] == id) begin
+                hdr_q.delete(n);
+                break;
+              end
+          capture_header(id);
+        end
+        src_beats = src_beats + 1;
+        if (first_beat < 0)
+          first_beat = cycle;
+        last_progress = cycle;
+        if (tp_armed && tp_first < 0)
+          tp_first = cycle;
+        if (beat == 63) begin
+          blk_in_done[id] = cycle;
+          void'(lane_q[lane].pop_front());
+          lane_beat[lane] = 0;
+        end else begin
+          lane_beat[lane] = beat + 1;
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++)
+      bi_permit[l] = (rst_n === 1'b1) && (bi_ready[l] === 1'b1);
+    for (int l = 0; l < 4; l++)
+      if (bi_permit[l] && first_ready[l] < 0)
+        first_ready[l] = cycle;
+
+    // output protocol
+    if (clk_judge && rst_n === 1'b1 && clk_high_cycles > 1) begin
+      if (bo_hold && (bo_valid !== 1'b1 || {bo_lane, bo_last, bo_user, bo_data} !== bo_hold_value))
+        fail(S_HANDSHAKE, "bo_valid or its data changed before the transfer");
+      if ($isunknown(bo_valid) || bo_valid === 1'b1 && $isunknown({bo_lane, bo_last, bo_user}))
+        fail(S_HANDSHAKE, "unknown value on the output stream");
+    end
+    bo_hold = (rst_n === 1'b1) && (bo_valid === 1'b1) && (bo_ready !== 1'b1);
+    bo_hold_value = {bo_lane, bo_last, bo_user, bo_data};
+
+    // output scoreboard
+    if (clk_judge && rst_n === 1'b1 && clk_high_cycles > 1 && bo_valid === 1'b1 && bo_ready === 1'b1) begin
+      lane = int'(bo_lane);
+      out_beats = out_beats + 1;
+      out_beats_lane[lane] = out_beats_lane[lane] + 1;
+      last_progress = cycle;
+      if (tp_armed)
+        tp_last = cycle;
+      if (exp_q[lane].size() == 0) begin
+        fail(S_OUT_BLOCK, $sformatf("output beat on lane %0d with no block outstanding (bo_user %h)", lane, bo_user));
+      end else begin
+        id = exp_q[lane][0];
+        beat = out_beat[lane];
+        if (beat == 0) begin
+          blk_out_first[id] = cycle;
+          if (blk_err[id] == ERR_EITHER)
+            blk_seen_err[id] = int'(bo_user[36]);
+          else
+            blk_seen_err[id] = blk_err[id];
+          if (blk_seen_err[id] != int'(bo_user[36]))
+            fail(S_OUT_ERR, $sformatf("block %0d lane %0d: err %0d, expected %0d (v %0d..%0d)", id, lane,
+                                      bo_user[36], blk_err[id], header_v_lo(blk_header[id]),
+                                      header_v_hi(blk_header[id])));
+        end
+        err = blk_seen_err[id];
+        if (bo_user !== {err[0], blk_header[id][35:0]})
+          fail_detail(S_OUT_USER, $sformatf("block %0d lane %0d beat %0d: bo_user %h, expected %h", id, lane, beat,
+                                            bo_user, {err[0], blk_header[id][35:0]}));
+        if (bo_last !== (beat == 63))
+          fail_detail(S_OUT_BLOCK, $sformatf("block %0d lane %0d beat %0d: bo_last %b", id, lane, beat, bo_last));
+        bad = 1'b0;
+        sum = blk_sum_out[id];
+        for (int x = 0; x < 8; x++) begin
+          got = bo_data[32 * x +: 32];
+          want = err[0] ? vox_in[id * 512 + beat * 8 + x] : vox_ok[id * 512 + beat * 8 + x];
+          sum = sum + got * 32'(beat * 8 + x + 1);
+          blk_sum_own[id] = blk_sum_own[id] + want * 32'(beat * 8 + x + 1);
+          if (got !== want && !bad) begin
+            bad = 1'b1;
+            blk_bad[id] = blk_bad[id] + 1;
+            fail_detail(err[0] ? S_ERR_VOXEL : S_ARITH,
+                        $sformatf("block %0d (%0d,%0d,%0d) lane %0d voxel x%0d y%0d z%0d: got %h, expected %h, was %h",
+                           id, $signed(blk_header[id][11:0]), $signed(blk_header[id][23:12]),
+                           $signed(blk_header[id][35:24]), lane, x, beat % 8, beat / 8, got, want,
+                           vox_in[id * 512 + beat * 8 + x]));
+          end
+        end
+        blk_sum_out[id] = sum;
+        if (beat == 63) begin
+          blk_out_done[id] = cycle;
+          if (blk_bad[id] != 0) begin
+            bad_blocks = bad_blocks + 1;
+            if (bad_blocks <= 40)
+              note($sformatf("block %0d lane %0d err %0d: %0d of 64 beats differ", id, lane, err, blk_bad[id]));
+          end
+          void'(exp_q[lane].pop_front());
+          out_beat[lane] = 0;
+          blocks_out_model = blocks_out_model + 1;
+          if (err != 0) begin
+            err_blocks_model = err_blocks_model + 1;
+            error_seen = 1'b1;
+          end
+          if (blk_has_sum[id]) begin
+            if (blk_sum_out[id] != blk_sum_ref[id])
+              fail_detail(S_ARITH, $sformatf("block %0d: checksum %h of the design, expected.hex has %h", id,
+                                             blk_sum_out[id], blk_sum_ref[id]));
+            if (blk_sum_own[id] != blk_sum_ref[id])
+              fail_detail(S_BENCH, $sformatf("block %0d: checksum %h of the bench arithmetic, expected.hex has %h",
+                                             id, blk_sum_own[id], blk_sum_ref[id]));
+          end
+        end else begin
+          out_beat[lane] = beat + 1;
+        end
+      end
+    end
+    if (tp_armed && tp_first >= 0)
+      for (int l = 0; l < 4; l++)
+        if (!(bo_valid === 1'b1 && bo_ready === 1'b1 && int'(bo_lane) == l))
+          out_idle[l] = out_idle[l] + 1;
+
+    // depth source
+    if (rst_n !== 1'b1) begin
+      di_valid <= 1'b0;
+    end else begin
+      waiting = (di_valid === 1'b1 && di_ready !== 1'b1);
+      if (di_valid === 1'b1 && di_ready === 1'b1) begin
+        if (dq_data.size() > 0) begin
+          if (dq_sof[0]) begin
+            frm_depth_start[dq_frame[0]] = cycle;
+            held_frame = dq_frame[0];
+            held_beats = 0;
+          end
+          if (held_frame >= 0 && frm_sent[held_frame] == 0) begin
+            held_beats = held_beats + 1;
+            if (held_beats == held_limit + 1)
+              fail(S_DEPTH_HOLD, $sformatf("%0d beats from di_sof of frame %0d taken before its first header",
+                                           held_beats, held_frame));
+          end
+          if (dq_frame[0] >= 0)
+            frm_depth_beats[dq_frame[0]] = frm_depth_beats[dq_frame[0]] + 1;
+          void'(dq_data.pop_front());
+          void'(dq_sof.pop_front());
+          void'(dq_gap.pop_front());
+          void'(dq_frame.pop_front());
+        end
+        di_beats = di_beats + 1;
+        last_progress = cycle;
+        if (tp_armed && tp_first < 0)
+          tp_first = cycle;
+      end
+      if (!waiting) begin
+        if (dq_data.size() > 0 && dq_gap[0] == 0 && !chance(RNG_DEPTH, di_gap_pct)) begin
+          di_valid <= 1'b1;
+          di_data <= dq_data[0];
+          di_sof <= dq_sof[0];
+        end else begin
+          if (dq_data.size() > 0 && dq_gap[0] > 0)
+            dq_gap[0] = dq_gap[0] - 1;
+          junk = rand128(RNG_DEPTH);
+          di_valid <= 1'b0;
+          di_sof <= junk[0];
+          di_data <= junk;
+        end
+      end
+    end
+
+    // output back-pressure
+    bo_ready <= chance(RNG_SINK, bo_ready_pct);
+
+    // hang detection
+    if (blocks_pending() == 0 || src_pause > 0 || dq_data.size() > 0 && dq_gap[0] > 0)
+      last_progress = cycle;
+    if (cycle - last_progress > STALL_LIMIT && !hung) begin
+      hung = 1'b1;
+      fail(S_PROGRESS, $sformatf("no transfer on any stream for %0d cycles with %0d blocks outstanding", STALL_LIMIT,
+                                 blocks_pending()));
+      stall_report();
+      finish_run();
+    end
+    if (cycle > max_cycles && !finished) begin
+      fail(S_BENCH, $sformatf("run longer than %0d cycles", max_cycles));
+      stall_report();
+      finish_run();
+    end
+  end
+
+  // AXI MONITOR
+  logic        b_hold;
+  logic [1:0]  b_hold_value;
+  logic        r_hold;
+  logic [33:0] r_hold_value;
+
+  always @(posedge aclk) begin
+    bit quiet;
+    acycle = acycle + 1;
+    if (aresetn === 1'b0) begin
+      aclk_low_cycles = aclk_low_cycles + 1;
+      aclk_high_cycles = 0;
+      if (aclk_low_cycles >= ACLK_GRACE)
+        aclk_judge = 1'b1;
+    end else begin
+      aclk_high_cycles = aclk_high_cycles + 1;
+      aclk_low_cycles = 0;
+    end
+    quiet = aclk_judge && ((aresetn === 1'b0 && aclk_low_cycles >= ACLK_GRACE) ||
+                           (aresetn === 1'b1 && aclk_high_cycles <= 4));
+    if (quiet && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq} !== 6'd0)
+      fail(S_ARST_QUIET, $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+    if (aclk_judge && aclk_low_cycles == 0 && aclk_high_cycles > 1) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
+        fail(S_ARST_QUIET, "unknown value on an AXI handshake or irq");
+      if (b_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_hold_value))
+        fail(S_HANDSHAKE, "bvalid or bresp changed before the response was taken");
+      if (r_hold && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_hold_value))
+        fail(S_HANDSHAKE, "rvalid or read data changed before the read was taken");
+    end
+    b_hold = (aresetn === 1'b1) && (s_axi_bvalid === 1'b1) && (s_axi_bready !== 1'b1);
+    b_hold_value = s_axi_bresp;
+    r_hold = (aresetn === 1'b1) && (s_axi_rvalid === 1'b1) && (s_axi_rready !== 1'b1);
+    r_hold_value = {s_axi_rresp, s_axi_rdata};
+  end
+
+  // AXI MASTER
+  function automatic int axi_delay();
+    if (axi_fast)
+      return 0;
+    return chance(RNG_AXI, 50) ? 0 : rand_range(RNG_AXI, 1, 4);
+  endfunction
+
+  // RESET WINDOW OF THE SLAVE
+  bit          rst_low = 1'b1;
+  time         rst_fall_at = 0;
+  time         rst_rise_at = 0;
+  int          rst_falls = 0;
+
+  always @(negedge rst_n) begin
+    rst_low = 1'b1;
+    rst_fall_at = $time;
+    rst_falls = rst_falls + 1;
+  end
+
+  always @(posedge rst_n) begin
+    rst_low = 1'b0;
+    rst_rise_at = $time;
+  end
+
+  localparam int PHASE_NORMAL = 0;
+  localparam int PHASE_RESET = 1;
+  localparam int PHASE_EITHER = 2;
+
+  // Where an access accepted now stands for the clk-reset rule of the slave.
+  function automatic int reset_phase();
+    time period;
+    period = 2 * half_ps;
+    if (rst_low)
+      return ($time >= rst_fall_at + 8 * period) ? PHASE_RESET : PHASE_EITHER;
+    return ($time >= rst_rise_at + 16 * period) ? PHASE_NORMAL : PHASE_EITHER;
+  endfunction
+
+  function automatic bit clk_side_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    if (write)
+      return addr[11:2] == REG_ERROR[11:2] || (addr[11:2] == REG_CTRL[11:2] && strb[0] && data[0]);
+    return addr[11:2] == REG_STATUS[11:2] || addr[11:2] == REG_ERROR[11:2] || addr[11:2] == REG_BLOCKS_OUT[11:2] ||
+           addr[11:2] == REG_ERROR_BLOCKS[11:2];
+  endfunction
+
+  function automatic void check_reset_rule(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                                           int phase, int resp);
+    string what;
+    if (resp == RESP_ABORTED || !clk_side_access(write, addr, data, strb))
+      return;
+    what = write ? $sformatf("write %h to %h", data, addr) : $sformatf("read of %h", addr);
+    if (phase == PHASE_RESET && resp != SLVERR)
+      fail(S_RESET_WIN, $sformatf("%s accepted 8 or more cycles into a clk reset: response %0d", what, resp));
+    if (phase == PHASE_NORMAL && resp != OKAY)
+      fail(S_RESET_WIN, $sformatf("%s accepted 16 or more cycles after a clk reset: response %0d", what, resp));
+  endfunction
+
+  // Requests queue up for two engines, one for writes and one for reads, so
+  // the slave sees one of each at a time. Inputs change on the falling aclk
+  // edge, away from the slave's sampling edge.
+  logic [11:0] wq_addr [$];
+  logic [31:0] wq_data [$];
+  logic [3:0]  wq_strb [$];
+  int          wr_issued;
+  int          wr_done;
+  int          wr_resp [int];
+  logic [11:0] rq_addr [$];
+  int          rd_issued;
+  int          rd_done;
+  int          rd_resp [int];
+  logic [31:0] rd_data [int];
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb, output int resp);
+    int ticket;
+    ticket = wr_issued;
+    wr_issued = wr_issued + 1;
+    wq_addr.push_back(addr);
+    wq_data.push_back(data);
+    wq_strb.push_back(strb);
+    wait (wr_done > ticket);
+    resp = wr_resp[ticket];
+    wr_resp.delete(ticket);
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output int resp);
+    int ticket;
+    ticket = rd_issued;
+    rd_issued = rd_issued + 1;
+    rq_addr.push_back(addr);
+    wait (rd_done > ticket);
+    resp = rd_resp[ticket];
+    data = rd_data[ticket];
+    rd_resp.delete(ticket);
+    rd_data.delete(ticket);
+  endtask
+
+  initial begin
+    int epoch;
+    int delay_aw;
+    int delay_w;
+    int delay_b;
+    int phase_aw;
+    int phase_w;
+    int falls;
+    int phase;
+    forever begin
+      while (wq_addr.size() == 0)
+        @(negedge aclk);
+      while (aresetn !== 1'b1)
+        @(posedge aclk);
+      epoch = axi_epoch;
+      delay_aw = (force_delay_aw >= 0) ? force_delay_aw : axi_delay();
+      delay_w = (force_delay_w >= 0) ? force_delay_w : axi_delay();
+      delay_b = axi_delay();
+      falls = rst_falls;
+      fork
+        begin
+          repeat (delay_aw) @(negedge aclk);
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = wq_addr[0];
+          s_axi_awprot = 3'(rand_range(RNG_AXI, 0, 7));
+          do
+            @(posedge aclk);
+          while (s_axi_awready !== 1'b1 && epoch == axi_epoch);
+          aw_edge = $time;
+          phase_aw = reset_phase();
+          @(negedge aclk);
+          s_axi_awvalid = 1'b0;
+        end
+        begin
+          repeat (delay_w) @(negedge aclk);
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = wq_data[0];
+          s_axi_wstrb = wq_strb[0];
+          do
+            @(posedge aclk);
+          while (s_axi_wready !== 1'b1 && epoch == axi_epoch);
+          w_edge = $time;
+          phase_w = reset_phase();
+          @(negedge aclk);
+          s_axi_wvalid = 1'b0;
+        end
+        begin
+          repeat (delay_b) @(negedge aclk);
+          s_axi_bready = 1'b1;
+        end
+      join
+      do
+        @(posedge aclk);
+      while (!(s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) && epoch == axi_epoch);
+      wr_resp[wr_done] = (epoch == axi_epoch) ? int'(s_axi_bresp) : RESP_ABORTED;
+      phase = (phase_aw == phase_w && falls == rst_falls) ? phase_aw : PHASE_EITHER;
+      check_reset_rule(1'b1, wq_addr[0], wq_data[0], wq_strb[0], phase, wr_resp[wr_done]);
+      @(negedge aclk);
+      s_axi_bready = 1'b0;
+      void'(wq_addr.pop_front());
+      void'(wq_data.pop_front());
+      void'(wq_strb.pop_front());
+      wr_done = wr_done + 1;
+    end
+  end
+
+  initial begin
+    int epoch;
+    int delay_ar;
+    int delay_r;
+    int phase;
+    int falls;
+    forever begin
+      while (rq_addr.size() == 0)
+        @(negedge aclk);
+      while (aresetn !== 1'b1)
+        @(posedge aclk);
+      epoch = axi_epoch;
+      delay_ar = axi_delay();
+      delay_r = axi_delay();
+      falls = rst_falls;
+      fork
+        begin
+          repeat (delay_ar) @(negedge aclk);
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = rq_addr[0];
+          s_axi_arprot = 3'(rand_range(RNG_AXI, 0, 7));
+          do
+            @(posedge aclk);
+          while (s_axi_arready !== 1'b1 && epoch == axi_epoch);
+          ar_edge = $time;
+          phase = reset_phase();
+          @(negedge aclk);
+          s_axi_arvalid = 1'b0;
+        end
+        begin
+          repeat (delay_r) @(negedge aclk);
+          s_axi_rready = 1'b1;
+        end
+      join
+      do
+        @(posedge aclk);
+      while (!(s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) && epoch == axi_epoch);
+      rd_data[rd_done] = s_axi_rdata;
+      rd_resp[rd_done] = (epoch == axi_epoch) ? int'(s_axi_rresp) : RESP_ABORTED;
+      check_reset_rule(1'b0, rq_addr[0], 32'd0, 4'd0, (falls == rst_falls) ? phase : PHASE_EITHER, rd_resp[rd_done]);
+      @(negedge aclk);
+      s_axi_rready = 1'b0;
+      void'(rq_addr.pop_front());
+      rd_done = rd_done + 1;
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    int resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp != OKAY)
+      fail(S_REG_OKAY, $sformatf("write %h to %h: response %0d", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    int resp;
+    axi_read(addr, data, resp);
+    if (resp != OKAY)
+      fail(S_REG_OKAY, $sformatf("read of %h: response %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value, input string rule,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail(rule, $sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  // SOFTWARE
+  task automatic wait_commit_applied(input int limit);
+    logic [31:0] data;
+    int          resp;
+    int          tries;
+    tries = 0;
+    if (!commit_outstanding)
+      return;
+    forever begin
+      axi_read(REG_CTRL, data, resp);
+      if (resp == OKAY && data[0] == 1'b0)
+        break;
+      tries = tries + 1;
+      if (tries > limit) begin
+        fail(S_COMMIT_FS, "CTRL.COMMIT still set long after its frame start");
+        break;
+      end
+      repeat (8) @(posedge aclk);
+    end
+    commit_outstanding = 1'b0;
+  endtask
+
+  task automatic write_shadow(input cfg_t cfg);
+    for (int n = 0; n < 20; n++) begin
+      if (!shadow_known || shadow_img[n] !== cfg[n]) begin
+        reg_write(REG_SHADOW + 12'(4 * n), cfg[n]);
+        shadow_img[n] = cfg[n];
+      end
+    end
+    shadow_known = 1'b1;
+  endtask
+
+  task automatic commit();
+    reg_write(REG_CTRL, {30'd0, irq_en_img, 1'b1});
+    commit_outstanding = 1'b1;
+  endtask
+
+  // Commits each queued frame once the previous commit is applied, then lets
+  // the source start the frame.
+  task automatic release_frames();
+    int epoch;
+    int frame;
+    epoch = scene_epoch;
+    while (frames_released < frm_cfg.size() && epoch == scene_epoch) begin
+      frame = frames_released;
+      if (frm_commit[frame]) begin
+        wait_commit_applied(4000);
+        if (epoch != scene_epoch)
+          break;
+        write_shadow(frm_cfg[frame]);
+        commit();
+      end
+      if (epoch == scene_epoch && frames_released == frame)
+        frames_released = frame + 1;
+    end
+  endtask
+
+  function automatic void stall_report();
+    for (int l = 0; l < 4; l++)
+      note($sformatf("lane %0d: %0d blocks to send (beat %0d), %0d to receive (beat %0d), bi_ready %b", l,
+                     lane_q[l].size(), lane_beat[l], exp_q[l].size(), out_beat[l], bi_ready[l]));
+    note($sformatf("depth beats waiting %0d, di_ready %b; frames released %0d of %0d", dq_data.size(), di_ready,
+                   frames_released, frm_cfg.size()));
+  endfunction
+
+  task automatic wait_drain(input int limit, input string what);
+    int start;
+    start = cycle;
+    while (blocks_pending() != 0 && cycle - start < limit && !hung)
+      @(negedge clk);
+    if (blocks_pending() != 0) begin
+      fail(S_OUT_BLOCK, $sformatf("%s: %0d blocks still outstanding after %0d cycles", what, blocks_pending(),
+                                  cycle - start));
+      stall_report();
+      finish_run();
+    end
+  endtask
+
+  task automatic run_scene(input int limit, input string what);
+    fork
+      release_frames();
+    join_none
+    wait_drain(limit, what);
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Reads the mirrored counters once the streams are quiet.
+  // Reads the mirrored counters right after the streams went quiet, which
+  // also bounds the mirror delay.
+  task automatic check_counters(input string what);
+    wait_clk(12);
+    reg_expect(REG_BLOCKS_OUT, 32'hFFFF_FFFF, 32'(blocks_out_model), S_COUNTERS, {what, ": BLOCKS_OUT"});
+    reg_expect(REG_ERROR_BLOCKS, 32'hFFFF_FFFF, 32'(err_blocks_model), S_COUNTERS, {what, ": ERROR_BLOCKS"});
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, {31'd0, error_seen}, S_ERROR_BIT, {what, ": ERROR"});
+    reg_expect(REG_STATUS, 32'hFFFF_FFFC, 32'h0, S_STATUS, {what, ": STATUS with no block in the engine"});
+    if (irq !== (irq_en_img & error_seen))
+      fail(S_IRQ, $sformatf("%s: irq %b, IRQ_EN %b, ERROR.WINDOW %b", what, irq, irq_en_img, error_seen));
+  endtask
+
+  task automatic clear_error();
+    int resp;
+    axi_write(REG_ERROR, 32'h1, 4'hF, resp);
+    if (resp != OKAY)
+      fail(S_REG_OKAY, $sformatf("ERROR clear: response %0d", resp));
+    error_seen = 1'b0;
+  endtask
+
+  // RESETS
+  task automatic clk_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    flush_streams();
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic aclk_reset(input int aclk_cycles);
+    @(negedge clk);
+    aresetn = 1'b0;
+    axi_epoch = axi_epoch + 1;
+    for (int n = 0; n < 20; n++)
+      shadow_img[n] = 32'd0;
+    irq_en_img = 1'b0;
+    commit_outstanding = 1'b0;
+    repeat (2 * aclk_cycles) @(negedge clk);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic both_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    axi_epoch = axi_epoch + 1;
+    flush_streams();
+    for (int n = 0; n < 20; n++)
+      shadow_img[n] = 32'd0;
+    irq_en_img = 1'b0;
+    commit_outstanding = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+  endtask
+
+  // Waits until the first commit after a clk reset is applied.
+  task automatic wait_active(input string what);
+    logic [31:0] data;
+    int          resp;
+    for (int n = 0; n < 200; n++) begin
+      axi_read(REG_STATUS, data, resp);
+      if (resp == OKAY && data[0] == 1'b1)
+        return;
+      repeat (4) @(posedge aclk);
+    end
+    fail(S_COMMIT_NOW, {what, ": ACTIVE_VALID never set"});
+  endtask
+
+  function automatic void full_rate();
+    src_gap_pct = 0;
+    di_gap_pct = 0;
+    bo_ready_pct = 100;
+    src_round_robin = 1'b1;
+  endfunction
+
+  function automatic void random_rate(int source_gap, int depth_gap, int sink_ready);
+    src_gap_pct = source_gap;
+    di_gap_pct = depth_gap;
+    bo_ready_pct = sink_ready;
+    src_round_robin = 1'b0;
+  endfunction
+
+  function automatic void reset_figures();
+    tp_first = -1;
+    tp_last = -1;
+    for (int l = 0; l < 4; l++) begin
+      src_stall[l] = 0;
+      out_idle[l] = 0;
+      out_beats_lane[l] = 0;
+    end
+  endfunction
+
+  function automatic int throughput(int blocks);
+    int cycles;
+    cycles = tp_last - tp_first + 1;
+    if (tp_first < 0 || tp_last < tp_first)
+      return 0;
+    return int'((longint'(1000) * longint'(blocks) * 64) / longint'(cycles));
+  endfunction
+
+  // TEST: WORKLOAD
+  logic [31:0]  wl_config [0:19];
+  logic [56:0]  wl_header [0:399];
+  logic [31:0]  wl_expected [0:399];
+  logic [127:0] wl_depth [0:32767];
+
+  task automatic test_workload();
+    string dir;
+    cfg_t  cfg;
+    int    frame;
+    int    beats;
+    int    id;
+    int    figure;
+    int    first;
+    int    agree_design;
+    int    agree_own;
+    both_reset(32);
+    dir = "tests/cases/workload";
+    void'($value$plusargs("workload=%s", dir));
+    $readmemh({dir, "/config.hex"}, wl_config, 0, 19);
+    for (int n = 0; n < 20; n++)
+      cfg[n] = wl_config[n];
+    beats = frame_width(cfg) / 8 * frame_height(cfg);
+    if (beats <= 0 || beats > 32768 || $isunknown(cfg)) begin
+      fail(S_BENCH, $sformatf("workload: config.hex unusable (FRAME %h)", cfg[CFG_FRAME]));
+      return;
+    end
+    $readmemh({dir, "/depth.hex"}, wl_depth, 0, beats - 1);
+    $readmemh({dir, "/headers.hex"}, wl_header, 0, 399);
+    $readmemh({dir, "/expected.hex"}, wl_expected, 0, 399);
+    if (!wl_header[0][56])
+      fail(S_FRAME_RULE, "workload: block 0 lacks frame_start");
+    note($sformatf("workload: %0d x %0d, window %0d, 400 blocks", frame_width(cfg), frame_height(cfg),
+                   window_rows(cfg)));
+
+    frame = new_frame(cfg, 1'b1);
+    for (int n = 0; n < beats; n++)
+      for (int k = 0; k < 8; k++)
+        depth_pixel[frm_pixels[frame] + n * 8 + k] = wl_depth[n][16 * k +: 16];
+    first = blk_header.size();
+    for (int n = 0; n < 400; n++) begin
+      id = add_block(frame, wl_header[n], n % 4, INIT_HASH, 0);
+      blk_sum_ref[id] = wl_expected[n];
+      blk_has_sum[id] = 1'b1;
+    end
+    queue_depth(frame, 0, 0, 0);
+
+    full_rate();
+    reset_figures();
+    tp_armed = 1'b1;
+    run_scene(100000, "workload");
+    tp_armed = 1'b0;
+    figure = (blocks_pending() == 0) ? throughput(400) : 0;
+    note($sformatf("R2 workload crossbar figure: %0d beats in %0d cycles", 400 * 64, tp_last - tp_first + 1));
+    for (int l = 0; l < 4; l++)
+      note($sformatf("R10 lane %0d: %0d cycles with a beat waiting on bi_ready, %0d cycles without an output beat",
+                     l, src_stall[l], out_idle[l]));
+    note($sformatf("block input idle %0d cycles waiting on bi_ready, %0d on the header order; first output beat %0d cycles after the first input",
+                   src_idle_ready, src_idle_order, blk_out_first[first] - tp_first));
+    agree_design = 0;
+    agree_own = 0;
+    for (int n = first; n < first + 400; n++) begin
+      if (blk_out_done[n] >= 0 && blk_sum_out[n] == blk_sum_ref[n])
+        agree_design = agree_design + 1;
+      if (blk_out_done[n] >= 0 && blk_sum_own[n] == blk_sum_ref[n])
+        agree_own = agree_own + 1;
+    end
+    note($sformatf("expected.hex checksums matched by the design on %0d of 400 blocks, by the bench arithmetic on %0d",
+                   agree_design, agree_own));
+    $display("FIGURE throughput_permille %0d", figure);
+    figure_printed = 1'b1;
+    if (figure < 875)
+      fail(S_GOAL, $sformatf("throughput %0d per mille is below 875", figure));
+    check_counters("workload");
+  endtask
+
+  // TEST: RANDOM SCENES
+  function automatic cfg_t random_cfg(bit mode, output real voxel_mm, output real dist_mm, output real focal_px);
+    int  width;
+    int  height;
+    cfg_t cfg;
+    width = mode ? 8 * rand_range(RNG_SCENE, 1, 20) : 8 * rand_range(RNG_SCENE, 1, 28);
+    height = mode ? rand_range(RNG_SCENE, 20, 150) : rand_range(RNG_SCENE, 20, 110);
+    voxel_mm = rand_real(RNG_SCENE, 2.0, 6.0);
+    dist_mm = rand_real(RNG_SCENE, 250.0, 900.0);
+    focal_px = real'(height) * rand_real(RNG_SCENE, 0.8, 2.5);
+    cfg = make_cfg(width, height, mode, voxel_mm, dist_mm, focal_px, rand_real(RNG_SCENE, 4.0, 60.0),
+                   chance(RNG_SCENE, 10) ? 0 : rand_range(RNG_SCENE, 1, 24),
+                   chance(RNG_SCENE, 10) ? 65535 : rand_range(RNG_SCENE, 1, 300),
+                   rand_real(RNG_SCENE, -0.3, 0.3), rand_real(RNG_SCENE, -0.3, 0.3), rand_real(RNG_SCENE, -0.3, 0.3),
+                   rand_real(RNG_SCENE, -40.0, 40.0), rand_real(RNG_SCENE, -40.0, 40.0));
+    if (chance(RNG_SCENE, 10))
+      cfg[CFG_TRCP] = rand32(RNG_SCENE);
+    return cfg;
+  endfunction
+
+  // A frame of a random scene: blocks near the surface, in projection order,
+  // and now and then two headers that must be error-flagged by their rows.
+  task automatic random_frame(bit mode);
+    cfg_t cfg;
+    int   frame;
+    int   span_x;
+    int   span_y;
+    int   count;
+    int   id;
+    real  voxel_mm;
+    real  dist_mm;
+    real  focal_px;
+    cfg = random_cfg(mode, voxel_mm, dist_mm, focal_px);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, int'(dist_mm) + rand_range(RNG_SCENE, -20, 20), rand_range(RNG_SCENE, -8, 8),
+               rand_range(RNG_SCENE, 0, 6), rand_range(RNG_SCENE, 0, 15));
+    span_x = 1 + int'(real'(frame_width(cfg)) / 2.0 / focal_px * dist_mm / (8.0 * voxel_mm));
+    span_y = 1 + int'(real'(frame_height(cfg)) / 2.0 / focal_px * dist_mm / (8.0 * voxel_mm));
+    if (span_x > 12)
+      span_x = 12;
+    if (span_y > 12)
+      span_y = 12;
+    count = grid_blocks(frame, -span_x, span_x, -span_y, span_y, -1, 1, rand_range(RNG_SCENE, 3, 12), -1, INIT_RANDOM);
+    if (count > 2 && chance(RNG_SCENE, 50)) begin
+      id = add_block(frame, make_header(0, 0, 0, frame_height(cfg) - 2, frame_height(cfg) + 3, 1'b0),
+                     rand_range(RNG_SCENE, 0, 3), INIT_RANDOM, 0);
+      id = add_block(frame, make_header(1, 0, 0, frame_height(cfg) - 1, frame_height(cfg) - 3, 1'b0),
+                     rand_range(RNG_SCENE, 0, 3), INIT_RANDOM, 0);
+    end
+    queue_depth(frame, chance(RNG_SCENE, 30) ? rand_range(RNG_SCENE, 0, 400) : 0, 0, 0);
+    if (chance(RNG_SCENE, 30))
+      queue_depth_rows(frame, rand_range(RNG_SCENE, 1, 3));
+    note($sformatf("random frame %0d: %0d x %0d, window %0d, %0d blocks", frame, frame_width(cfg), frame_height(cfg),
+                   window_rows(cfg), frm_blocks[frame]));
+  endtask
+
+  task automatic test_random();
+    int frames;
+    random_rate(rand_range(RNG_SCENE, 5, 40), rand_range(RNG_SCENE, 5, 40), rand_range(RNG_SCENE, 40, 90));
+    both_reset(32);
+    frames = 3;
+    for (int n = 0; n < frames; n++)
+      random_frame((n + seed) % 2 == 1);
+    run_scene(40000, "random");
+    check_counters("random");
+    clear_error();
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, S_ERROR_BIT, "random: ERROR after clear");
+    random_rate(rand_range(RNG_SCENE, 0, 60), rand_range(RNG_SCENE, 0, 60), rand_range(RNG_SCENE, 20, 100));
+    for (int n = 0; n < frames; n++)
+      random_frame((n + seed) % 2 == 0);
+    run_scene(40000, "random second half");
+    check_counters("random second half");
+  endtask
+
+  // DIRECTED SCENES
+  function automatic cfg_t plain_cfg(int width, int height, bit mode);
+    return make_cfg(width, height, mode, 4.0, 500.0, real'(height), 20.0, 8, 200, 0.05, -0.04, 0.03, 3.0, -2.0);
+  endfunction
+
+  // Blocks of a column of grid rows, lane n mod 4, projection order.
+  function automatic int column_frame(cfg_t cfg, int depth_mm, int count, int init);
+    int frame;
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, depth_mm, 2, 2, 3);
+    void'(grid_blocks(frame, -3, 3, -12, 12, 0, 0, count, 0, init));
+    return frame;
+  endfunction
+
+  task automatic test_frames();
+    cfg_t cfg;
+    cfg_t cfg_b;
+    int   frame;
+    int   first;
+    int   id;
+    int   figure;
+    random_rate(10, 10, 80);
+    both_reset(32);
+
+    // R1 adjacent voxels in one tile, then in distinct words of free banks
+    note("R1 voxels of one pipe into one tile");
+    cfg = make_cfg(64, 64, 1'b0, 1.0, 800.0, 40.0, 30.0, 4, 100, 0.0, 0.0, 0.0, 0.0, 0.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 800, 0, 1, 0);
+    void'(grid_blocks(frame, -4, 4, -4, 4, -3, 3, 8, 0, INIT_RANDOM));
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "R1 one tile");
+    note("R1 voxels of one pipe into tiles of two free banks");
+    cfg = make_cfg(256, 48, 1'b0, 4.0, 300.0, 700.0, 30.0, 4, 100, 0.0, 0.0, 0.0, 0.0, 0.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 300, 0, 1, 0);
+    void'(grid_blocks(frame, -2, 1, -1, 0, -1, 1, 8, 0, INIT_RANDOM));
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "R1 two banks");
+
+    // R2 every lane reading the same words
+    note("R2 four lanes on one region of the depth window");
+    full_rate();
+    cfg = plain_cfg(128, 64, 1'b0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 0, 2, 0);
+    for (int n = 0; n < 16; n++)
+      id = add_block(frame, make_header(n / 4 - 1, 0, 0, 16, 48, n == 0), n % 4, INIT_RANDOM, 0);
+    queue_depth(frame, 0, 0, 0);
+    reset_figures();
+    tp_armed = 1'b1;
+    run_scene(20000, "R2");
+    tp_armed = 1'b0;
+    figure = throughput(16);
+    note($sformatf("R2 crossbar figure, shared words: %0d per mille over %0d cycles", figure, tp_last - tp_first + 1));
+    check_counters("R1 R2");
+
+    // R3 early di_sof: the first frame fits the window, so the next di_sof waits
+    note("R3 back-to-back frames, di_sof early");
+    random_rate(5, 0, 90);
+    frame = column_frame(plain_cfg(64, 48, 1'b0), 500, 8, INIT_RANDOM);
+    queue_depth(frame, 0, 0, 0);
+    cfg = make_cfg(64, 48, 1'b0, 4.0, 450.0, 60.0, 25.0, 6, 250, -0.1, 0.08, 0.0, -5.0, 4.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 470, -3, 2, 2);
+    first = blk_header.size();
+    void'(grid_blocks(frame, -3, 3, -6, 6, 0, 0, 8, 1, INIT_RANDOM));
+    blk_pause[first] = 600;
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "R3 early");
+    note($sformatf("R3 early: %0d beats of the second depth frame taken before its first header",
+                   frm_depth_beats[frame] > 0 && frm_depth_start[frame] < blk_in_done[first] ? held_beats : 0));
+    note("R3 back-to-back frames, di_sof late");
+    frame = column_frame(plain_cfg(64, 100, 1'b0), 500, 8, INIT_RANDOM);
+    queue_depth(frame, 0, 0, 0);
+    cfg = make_cfg(64, 100, 1'b0, 3.0, 520.0, 90.0, 25.0, 6, 250, 0.1, -0.1, 0.05, 5.0, -4.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 530, 3, 2, 2);
+    void'(grid_blocks(frame, -3, 3, -10, 10, 0, 0, 8, 2, INIT_RANDOM));
+    queue_depth(frame, 800, 0, 0);
+    run_scene(20000, "R3 late");
+
+    // F2 new truncation and weights with the same pose
+    note("F2 commit of TRUNC, TRUNC_RCP and WEIGHT between frames");
+    cfg = plain_cfg(64, 96, 1'b0);
+    frame = column_frame(cfg, 500, 8, INIT_RANDOM);
+    queue_depth(frame, 0, 0, 0);
+    first = frame;
+    cfg_b = cfg;
+    cfg_b[CFG_TRUNC] = q16(7.5);
+    cfg_b[CFG_TRCP] = 32'((64'sh8000_0000_0000) / unsigned32(cfg_b[CFG_TRUNC]));
+    cfg_b[CFG_WEIGHT] = {16'd7, 16'd3};
+    frame = new_frame(cfg_b, 1'b1);
+    for (int n = 0; n < frame_width(cfg) * frame_height(cfg); n++)
+      depth_pixel[frm_pixels[frame] + n] = depth_pixel[frm_pixels[first] + n];
+    void'(grid_blocks(frame, -3, 3, -12, 12, 0, 0, 8, 3, INIT_RANDOM));
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "F2");
+    check_counters("R3 F2");
+  endtask
+
+  task automatic test_window();
+    cfg_t cfg;
+    int   frame;
+    int   id;
+    int   a_id;
+    int   b_id;
+    int   c_id;
+    int   lanes_rate;
+    int   hold;
+    int   first;
+    int   v_lo;
+    int   v_hi;
+    int   span_end;
+    random_rate(5, 5, 90);
+    both_reset(32);
+
+    // R4 block stream paused for 1,000 cycles in mid-frame
+    note("R4 block stream paused 1000 cycles while depth runs");
+    cfg = plain_cfg(64, 160, 1'b0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 4, 2, 2);
+    void'(grid_blocks(frame, -3, 3, -20, 20, 0, 0, 12, 0, INIT_RANDOM));
+    blk_pause[blk_header.size() - 6] = 1000;
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "R4");
+
+    // R6 tall blocks stretched to one row short of the window, some one row over
+    note("R6 in-order blocks at the window edge, depth stream leading");
+    full_rate();
+    bo_ready_pct = 90;
+    cfg = make_cfg(64, 200, 1'b0, 4.0, 500.0, 600.0, 20.0, 8, 200, 0.02, 0.0, 0.0, 0.0, 0.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 3, 2, 2);
+    first = blk_header.size();
+    void'(grid_blocks(frame, -1, 0, -4, 3, -1, 1, 12, 0, INIT_RANDOM));
+    for (int n = first; n < blk_header.size(); n++) begin
+      v_lo = header_v_lo(blk_header[n]);
+      v_hi = (n % 7 == 3) ? v_lo + 64 : v_lo + 63;
+      if (v_hi > 199)
+        v_hi = 199;
+      set_rows(n, v_lo, v_hi);
+    end
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "R6");
+
+    // R5 a block behind every possible reservation, on rows the ring reloads
+    note("R5 out-of-order block on a reloaded row");
+    random_rate(5, 0, 90);
+    cfg = plain_cfg(64, 180, 1'b0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 3, 2, 2);
+    for (int n = 0; n < 16; n++)
+      id = add_block(frame, make_header(n % 3 - 1, n / 2 - 5, 0, 8 * n, 8 * n + 30, n == 0), n % 4, INIT_RANDOM, 0);
+    a_id = add_block(frame, make_header(0, -2, 0, 20, 50, 1'b0), 0, INIT_RANDOM, 0);
+    for (int n = 16; n < 18; n++)
+      id = add_block(frame, make_header(n % 3 - 1, n / 2 - 5, 0, 8 * n, 8 * n + 30, 1'b0), n % 4, INIT_RANDOM, 0);
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "R5");
+    if (blk_err[a_id] != ERR_YES || blk_seen_err[a_id] != 1)
+      fail(S_OUT_ERR, $sformatf("R5: block on reloaded rows predicted %0d, design err %0d", blk_err[a_id],
+                                blk_seen_err[a_id]));
+
+    // F3 rows 10-20, 100-120, 12-30 on lane 0
+    note("F3 lane 0 blocks A, B, C with C behind the window");
+    cfg = plain_cfg(64, 160, 1'b0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 3, 2, 2);
+    a_id = add_block(frame, make_header(0, -4, 0, 10, 20, 1'b1), 0, INIT_RANDOM, 0);
+    b_id = add_block(frame, make_header(0, 2, 0, 100, 120, 1'b0), 0, INIT_RANDOM, 0);
+    c_id = add_block(frame, make_header(0, -3, 0, 12, 30, 1'b0), 0, INIT_RANDOM, 0);
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "F3");
+    if (blk_err[c_id] != ERR_YES || blk_seen_err[c_id] != 1)
+      fail(S_OUT_ERR, $sformatf("F3: block C predicted %0d, design err %0d", blk_err[c_id], blk_seen_err[c_id]));
+    if (blk_seen_err[a_id] != 0 || blk_seen_err[b_id] != 0)
+      fail(S_OUT_ERR, "F3: block A or B error-flagged");
+
+    // error-flagged blocks leave while the depth frame has not started
+    note("error-flagged blocks admitted before any depth of their frame");
+    cfg = plain_cfg(64, 64, 1'b0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 3, 2, 2);
+    a_id = add_block(frame, make_header(0, 0, 0, 40, 20, 1'b1), 1, INIT_RANDOM, 0);
+    id = add_block(frame, make_header(0, -1, 0, 8, 30, 1'b0), 0, INIT_RANDOM, 0);
+    b_id = add_block(frame, make_header(1, 0, 0, 10, 90, 1'b0), 2, INIT_RANDOM, 0);
+    queue_depth(frame, 1500, 0, 0);
+    run_scene(20000, "error-flagged admission");
+    if (blk_seen_err[a_id] != 1 || blk_seen_err[b_id] != 1)
+      fail(S_OUT_ERR, "flagged admission: a block with v_hi < v_lo or v_hi >= FRAME_H not error-flagged");
+    if (blk_out_done[a_id] < 0 || blk_out_done[a_id] > frm_depth_start[frame])
+      fail(S_ERR_ADMIT, $sformatf("first error-flagged block out at cycle %0d, depth frame taken from cycle %0d",
+                                  blk_out_done[a_id], frm_depth_start[frame]));
+    if (blk_out_done[b_id] < 0 || blk_out_done[b_id] > frm_depth_start[frame])
+      fail(S_ERR_ADMIT, $sformatf("error-flagged block behind a waiting one out at cycle %0d, depth from cycle %0d",
+                                  blk_out_done[b_id], frm_depth_start[frame]));
+
+    // R9 lane 0 waits for rows behind a depth pause, the others run
+    note("R9 lane 0 held for rows not yet loaded");
+    full_rate();
+    cfg = plain_cfg(64, 64, 1'b0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 3, 2, 2);
+    a_id = add_block(frame, make_header(0, 0, 0, 0, 60, 1'b1), 0, INIT_RANDOM, 0);
+    for (int n = 0; n < 24; n++)
+      id = add_block(frame, make_header(n % 7 - 3, n % 3 - 1, 0, 0, 10, 1'b0), 1 + n % 3, INIT_RANDOM, 0);
+    queue_depth(frame, 0, 21, 1800);
+    run_scene(20000, "R9");
+    hold = blk_out_first[a_id] - blk_in_done[a_id];
+    span_end = blk_out_first[a_id];
+    lanes_rate = 0;
+    for (int n = a_id + 1; n <= id; n++)
+      if (blk_out_done[n] <= blk_out_first[a_id])
+        lanes_rate = lanes_rate + 64;
+    if (blk_out_done[id] < span_end)
+      span_end = blk_out_done[id];
+    note($sformatf("R9 lane 0 held %0d cycles; the other lanes sent %0d beats in the %0d cycles they had work",
+                   hold, lanes_rate, span_end - blk_in_done[a_id]));
+    if (hold < 1500)
+      fail(S_BENCH, $sformatf("R9: lane 0 held only %0d cycles; the depth pause did not hold it", hold));
+    if (lanes_rate * 2 < span_end - blk_in_done[a_id])
+      fail(S_HOLD_LANE, $sformatf("R9: other lanes sent %0d beats in %0d cycles while lane 0 waited", lanes_rate,
+                                  span_end - blk_in_done[a_id]));
+    check_counters("window");
+  endtask
+
+  // F1 needs a 512 x 480 frame, which streams for about 30,000 cycles.
+  task automatic test_discard();
+    cfg_t        cfg;
+    int          frame;
+    int          old_frame;
+    int          id;
+    logic [31:0] data;
+    random_rate(5, 0, 95);
+    both_reset(32);
+    note("F1 512 x 480 frame left with unread rows, then a new frame");
+    cfg = make_cfg(512, 480, 1'b0, 4.0, 500.0, 500.0, 20.0, 8, 200, 0.0, 0.0, 0.0, 0.0, 0.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 500, 0, 2, 2);
+    id = add_block(frame, make_header(0, -7, 0, 8, 40, 1'b1), 0, INIT_RANDOM, 0);
+    id = add_block(frame, make_header(1, -4, 0, 100, 130, 1'b0), 1, INIT_RANDOM, 0);
+    id = add_block(frame, make_header(-1, -1, 0, 200, 230, 1'b0), 2, INIT_RANDOM, 0);
+    id = add_block(frame, make_header(2, 2, 0, 300, 340, 1'b0), 3, INIT_RANDOM, 0);
+    queue_depth(frame, 0, 0, 0);
+    old_frame = frame;
+    frame = column_frame(plain_cfg(512, 32, 1'b0), 500, 8, INIT_RANDOM);
+    queue_depth(frame, 0, 0, 0);
+
+    // The next frame-start block waits for the block on rows 300 to 340,
+    // which cannot be written back before row 300 is loaded. STATUS is read
+    // once row 100 is in, long after the block ahead of it on lane 0.
+    fork
+      run_scene(60000, "F1");
+      begin
+        wait (frm_sent[frame] > 0 && frm_depth_beats[old_frame] >= 100 * 64);
+        if (frm_depth_beats[old_frame] < 280 * 64) begin
+          reg_read(REG_STATUS, data);
+          if (frm_depth_beats[old_frame] < 300 * 64 && data[3:2] !== 2'b11)
+            fail(S_STATUS, $sformatf("F1: STATUS %h while a frame-start block waits for row 340 of the last frame",
+                                     data));
+        end else begin
+          fail(S_BENCH, "F1: the next frame-start header came too late to see FRAME_HOLD");
+        end
+      end
+    join
+    check_counters("F1");
+  endtask
+
+  // Two small frames used by the reset and crossing tests.
+  task automatic small_scene(input int blocks, input int extra_gap);
+    int frame;
+    frame = column_frame(plain_cfg(64, 64, 1'b0), 500, blocks, INIT_RANDOM);
+    queue_depth(frame, extra_gap, 0, 0);
+  endtask
+
+  // Reads every register and checks it against the reset table.
+  task automatic check_after_clk_reset(input string what, input logic [31:0] ctrl);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, {30'd0, ctrl[0], 1'b0}, S_RST_TABLE, {what, ": STATUS"});
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, {what, ": ERROR"});
+    reg_expect(REG_BLOCKS_OUT, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, {what, ": BLOCKS_OUT"});
+    reg_expect(REG_ERROR_BLOCKS, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, {what, ": ERROR_BLOCKS"});
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, ctrl, S_RST_TABLE, {what, ": CTRL kept"});
+    for (int n = 0; n < 20; n++)
+      reg_expect(REG_SHADOW + 12'(4 * n), 32'hFFFF_FFFF, shadow_img[n], S_RST_TABLE, {what, ": shadow kept"});
+  endtask
+
+  task automatic test_resets();
+    int          frame;
+    int          id;
+    int          start;
+    int          resp;
+    int          lane;
+    bit          ready_seen;
+    logic [31:0] data;
+    random_rate(10, 10, 85);
+
+    // together at the minimum length, from power-up
+    note("resets together at minimum length");
+    both_reset(32);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, S_REG_RESET, "ID after reset");
+    irq_en_img = 1'b1;
+    small_scene(6, 0);
+    run_scene(20000, "first scene");
+    check_counters("first scene");
+
+    // R7 clk reset alone mid-frame; bi_ready stays low until a commit, and a
+    // beat goes in the first cycle the permission allows
+    note("R7 clk reset alone mid-frame");
+    small_scene(10, 0);
+    fork
+      release_frames();
+    join_none
+    wait (blocks_out_model >= 2);
+    @(negedge clk);
+    rst_n = 1'b0;
+    flush_streams();
+    frame = new_frame(plain_cfg(64, 64, 1'b0), 1'b1);
+    fill_depth(frame, 500, 2, 2, 3);
+    void'(grid_blocks(frame, -3, 3, -12, 12, 0, 0, 6, 0, INIT_RANDOM));
+    lane = blk_lane[hdr_q[0]];
+    queue_depth_junk(30);
+    queue_depth(frame, 0, 0, 0);
+    frames_released = frm_cfg.size();
+    full_rate();
+    repeat (32) @(negedge clk);
+    rst_n = 1'b1;
+    start = src_beats;
+    ready_seen = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 300; n++) begin
+          @(negedge clk);
+          if (bi_ready !== 4'd0 || di_ready !== 1'b0)
+            ready_seen = 1'b1;
+        end
+      end
+      begin
+        wait_clk(20);
+        check_after_clk_reset("R7", 32'h2);
+      end
+    join
+    if (ready_seen)
+      fail(S_NOT_ACTIVE, "R7: bi_ready or di_ready high after a clk reset before any commit");
+    if (src_beats != start)
+      fail(S_NOT_ACTIVE, "R7: a beat went in before the commit");
+    for (int l = 0; l < 4; l++)
+      first_ready[l] = -1;
+    first_beat = -1;
+    commit();
+    wait_drain(20000, "R7");
+    if (first_beat != first_ready[lane] + 1)
+      fail(S_FIRST_RDY, $sformatf("R7: lane %0d ready from cycle %0d, first beat accepted at %0d", lane,
+                                  first_ready[lane], first_beat));
+    check_counters("R7");
+    random_rate(10, 10, 85);
+
+    // aclk reset alone mid-frame: traffic is unaffected
+    note("aclk reset alone mid-frame");
+    small_scene(8, 0);
+    small_scene(6, 0);
+    fork
+      release_frames();
+    join_none
+    wait (frames_released == frm_cfg.size());
+    wait (blocks_out_model >= 10);
+    fork
+      aclk_reset(16);
+      begin
+        wait (aresetn === 1'b0);
+        axi_fast = 1'b1;
+        axi_read(REG_ID, data, resp);   // offered during the reset
+        axi_fast = 1'b0;
+        if (resp != OKAY || data !== ID_VALUE)
+          fail(S_FIRST_RDY, $sformatf("read of ID offered in aclk reset: %h response %0d", data, resp));
+      end
+    join
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_ARST_TABLE, "CTRL after aclk reset");
+    for (int n = 0; n < 20; n++)
+      reg_expect(REG_SHADOW + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, S_ARST_TABLE, "shadow after aclk reset");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, S_ARST_TABLE, "ACTIVE_VALID kept over aclk reset");
+    if (irq !== 1'b0)
+      fail(S_ARST_TABLE, "irq set after aclk reset");
+    wait_drain(20000, "aclk reset");
+    check_counters("aclk reset");
+
+    // both resets together in mid-frame
+    note("resets together mid-frame");
+    small_scene(10, 0);
+    fork
+      release_frames();
+    join_none
+    wait (blocks_out_model >= 3);
+    both_reset(32);
+    wait_clk(20);
+    check_after_clk_reset("both", 32'h0);
+    irq_en_img = 1'b1;
+    small_scene(6, 0);
+    run_scene(20000, "after both resets");
+    check_counters("after both resets");
+
+    // clk reset longer than the minimum with traffic waiting, first block without frame_start
+    note("clk reset with the first block lacking frame_start");
+    small_scene(10, 0);
+    fork
+      release_frames();
+    join_none
+    wait (blocks_out_model >= 2);
+    clk_reset(90);
+    frame = new_frame(plain_cfg(64, 64, 1'b0), 1'b1);
+    fill_depth(frame, 480, 2, 2, 3);
+    void'(grid_blocks(frame, -3, 3, -12, 12, 0, 0, 6, 1, INIT_RANDOM));
+    blk_header[hdr_q[0]][56] = 1'b0;
+    queue_depth(frame, 0, 0, 0);
+    run_scene(20000, "no frame_start after reset");
+    check_counters("no frame_start after reset");
+  endtask
+
+  // TEST: CLOCK CROSSINGS
+  // A frame of error-flagged blocks under the active configuration.
+  function automatic int error_frame(int lane, int extra, int pause);
+    int frame;
+    int id;
+    frame = new_frame(frm_cfg[frm_cfg.size() - 1], 1'b0);
+    for (int n = 0; n < frame_width(frm_cfg[frame]) * frame_height(frm_cfg[frame]); n++)
+      depth_pixel[frm_pixels[frame] + n] = 16'd500;
+    id = add_block(frame, make_header(0, 0, 0, 30, 20, 1'b1), lane, INIT_RANDOM, pause);
+    for (int n = 0; n < extra; n++)
+      id = add_block(frame, make_header(n, 0, 0, 40, 30, 1'b0), (lane + n + 1) % 4, INIT_RANDOM, 0);
+    queue_depth(frame, 0, 0, 0);
+    return id;
+  endfunction
+
+  task automatic test_crossing();
+    int          resp;
+    int          resp_commit;
+    int          id;
+    int          frame;
+    int          ones;
+    logic [31:0] data;
+    logic [31:0] status;
+    string       pattern;
+    random_rate(0, 0, 100);
+    both_reset(32);
+    irq_en_img = 1'b1;
+    small_scene(4, 0);
+    run_scene(20000, "crossing setup");
+
+    // clk reset at each offset from a commit write
+    note("clk reset at each cycle of a commit crossing");
+    for (int offset = 0; offset < 10; offset++) begin
+      commit_outstanding = 1'b0;
+      fork
+        begin
+          axi_write(REG_CTRL, 32'h3, 4'hF, resp_commit);
+        end
+        begin
+          wait_clk(offset);
+          clk_reset(32);
+        end
+      join
+      // the reset itself gives ACTIVE_VALID no deadline, so an answered
+      // commit is waited for
+      wait_clk(60);
+      if (resp_commit == OKAY)
+        wait_active($sformatf("commit answered OKAY at offset %0d, then a clk reset", offset));
+      reg_read(REG_STATUS, status);
+      reg_read(REG_CTRL, data);
+      if (resp_commit == OKAY && (status[0] !== 1'b1 || data !== 32'h2))
+        fail(S_COMMIT_NOW, $sformatf("commit answered OKAY at offset %0d: STATUS %h CTRL %h after clk reset", offset,
+                                     status, data));
+      if (resp_commit == SLVERR && (status[0] !== 1'b0 || data !== 32'h2))
+        fail(S_IN_RESET, $sformatf("commit answered SLVERR at offset %0d: STATUS %h CTRL %h after clk reset", offset,
+                                   status, data));
+      if (resp_commit != OKAY && resp_commit != SLVERR)
+        fail(S_IN_RESET, $sformatf("commit at offset %0d: response %0d", offset, resp_commit));
+      if (status[0] !== 1'b1) begin
+        commit();
+        wait_active("crossing");
+        commit_outstanding = 1'b0;
+      end
+    end
+
+    // aclk reset at each offset from a commit write, after a clk reset; the
+    // shadow set is left as the aclk reset makes it, since no frame runs
+    note("aclk reset at each cycle of a commit crossing");
+    for (int offset = 0; offset < 8; offset++) begin
+      clk_reset(32);
+      wait_clk(16);
+      fork
+        begin
+          axi_write(REG_CTRL, 32'h1, 4'hF, resp_commit);
+        end
+        begin
+          @(posedge aclk);
+          wait_clk(offset);
+          aclk_reset(16);
+        end
+      join
+      // a commit taken just before the reset is still being applied here
+      wait_clk(60);
+      reg_read(REG_STATUS, status);
+      wait_clk(60);
+      reg_expect(REG_STATUS, 32'hFFFF_FFFF, {31'd0, status[0]}, S_ARST_TABLE,
+                 $sformatf("STATUS settled after aclk reset at offset %0d", offset));
+      reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_ARST_TABLE, "CTRL after aclk reset");
+      if (status[0] !== 1'b1) begin
+        commit();
+        wait_active("crossing aclk");
+      end
+      commit_outstanding = 1'b0;
+    end
+    irq_en_img = 1'b1;
+    reg_write(REG_CTRL, 32'h2);
+    shadow_known = 1'b0;
+    write_shadow(plain_cfg(64, 64, 1'b0));
+    commit();
+
+    // errors on both clk phases, one frame at a time
+    note("R8 errors on each clk phase relative to aclk");
+    small_scene(2, 0);
+    frm_commit[frm_cfg.size() - 1] = 1'b0;
+    run_scene(20000, "R8 setup");
+    for (int phase = 0; phase < 4; phase++) begin
+      id = error_frame(phase % 4, phase % 3, phase);
+      run_scene(20000, "R8 error block");
+      check_counters($sformatf("R8 phase %0d", phase));
+      clear_error();
+      reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, S_W1C, "ERROR after clear");
+    end
+
+    // aclk reset during an error-flagged block
+    note("R8 aclk reset during an error-flagged block");
+    id = error_frame(1, 0, 0);
+    frame = blk_frame[id];
+    fork
+      release_frames();
+    join_none
+    wait (blk_in_done[id] >= 0 || lane_beat[1] > 20);
+    aclk_reset(16);
+    wait_drain(20000, "R8 aclk reset");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_ARST_TABLE, "CTRL after aclk reset");
+    check_counters("R8 aclk reset");
+    clear_error();
+    shadow_known = 1'b0;
+    write_shadow(frm_cfg[frame]);
+
+    // ERROR clear written at each offset from a new error: once a clear has
+    // come too late to leave the bit set, every later clear must too
+    note("ERROR clear against a new error");
+    axi_fast = 1'b1;
+    pattern = "";
+    ones = 0;
+    for (int offset = 0; offset < 11; offset++) begin
+      id = error_frame(0, 0, 0);
+      fork
+        release_frames();
+        begin
+          wait (lane_beat[0] > 0 || blk_in_done[id] >= 0);
+          wait_clk(offset);
+          axi_write(REG_ERROR, 32'h1, 4'hF, resp);
+          if (resp != OKAY)
+            fail(S_REG_OKAY, $sformatf("ERROR clear at offset %0d: response %0d", offset, resp));
+        end
+      join
+      wait_drain(20000, "ERROR clear");
+      wait_clk(12);
+      reg_read(REG_ERROR, data);
+      pattern = {pattern, data[0] ? "1" : "0"};
+      if (data[0])
+        ones = ones + 1;
+      if (data[0] && pattern.len() > 1 && pattern.substr(pattern.len() - 2, pattern.len() - 2) == "0")
+        fail(S_W1C, $sformatf("ERROR clear at offset %0d left the bit set, one cycle earlier it did not", offset));
+      error_seen = data[0];
+      check_counters($sformatf("ERROR clear offset %0d", offset));
+      clear_error();
+    end
+    axi_fast = 1'b0;
+    note($sformatf("ERROR.WINDOW after a clear at offsets 0 to 10 from the first beat: %s", pattern));
+    if (pattern.substr(10, 10) != "0")
+      fail(S_W1C, "ERROR clear long after the error left ERROR.WINDOW set");
+    if (ones == 0)
+      note("every clear came after the error; the race of the clear and a new error was not reached");
+
+    // clk reset and aclk reset at each offset from an ERROR clear
+    note("resets at each cycle of an ERROR clear crossing");
+    for (int offset = 0; offset < 4; offset++) begin
+      id = error_frame(0, 0, 0);
+      frame = blk_frame[id];
+      run_scene(20000, "error for the clear");
+      fork
+        axi_write(REG_ERROR, 32'h1, 4'hF, resp);
+        begin
+          wait_clk(offset);
+          if (offset % 2 == 0)
+            aclk_reset(16);
+          else
+            clk_reset(32);
+        end
+      join
+      wait_clk(20);
+      if (offset % 2 == 1) begin
+        reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, "ERROR after clk reset");
+        commit();
+        wait_active("error clear crossing");
+        commit_outstanding = 1'b0;
+      end else begin
+        reg_read(REG_ERROR, data);
+        wait_clk(20);
+        reg_expect(REG_ERROR, 32'hFFFF_FFFF, data, S_ARST_TABLE, "ERROR settled after aclk reset");
+        error_seen = data[0];
+        if (error_seen)
+          clear_error();
+        shadow_known = 1'b0;
+        write_shadow(frm_cfg[frame]);
+      end
+    end
+    small_scene(4, 0);
+    run_scene(20000, "after crossings");
+    check_counters("after crossings");
+  endtask
+
+  // TEST: REGISTER ACCESS
+  task automatic expect_response(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                 input logic [3:0] strb, input int want, input string rule);
+    logic [31:0] read_data;
+    int          resp;
+    if (write)
+      axi_write(addr, data, strb, resp);
+    else
+      axi_read(addr, read_data, resp);
+    if (resp != want)
+      fail(rule, $sformatf("%s %h: response %0d, expected %0d", write ? "write to" : "read of", addr, resp, want));
+  endtask
+
+  // A CTRL write and a STATUS read offered on one aclk edge, with a commit
+  // that goes from 0 to 1.
+  task automatic status_against_commit(output int same_edge);
+    logic [31:0] data;
+    int          resp;
+    int          resp_read;
+    same_edge = 0;
+    axi_fast = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      aclk_reset(16);
+      wait_clk(10);
+      fork
+        begin
+          repeat (trial % 2) @(posedge aclk);
+          axi_write(REG_CTRL, 32'h1, 4'hF, resp);
+        end
+        begin
+          repeat (trial / 2) @(posedge aclk);
+          axi_read(REG_STATUS, data, resp_read);
+        end
+      join
+      if ((aw_edge > w_edge ? aw_edge : w_edge) == ar_edge) begin
+        same_edge = same_edge + 1;
+        if (data[1] !== 1'b0)
+          fail(S_STATUS_CTL, $sformatf("STATUS read on the commit write's edge: %h", data));
+      end
+      reg_expect(REG_STATUS, 32'h2, 32'h2, S_CTRL, "COMMIT_PENDING after the commit write");
+    end
+    aclk_reset(16);
+    axi_fast = 1'b0;
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [3:0]  strb;
+    int          resp;
+    int          resp_read;
+    int          same_edge;
+    int          index;
+    logic [11:0] unmapped [8];
+    both_reset(32);
+
+    note("register reset values");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, S_REG_RESET, "ID");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_REG_RESET, "CTRL");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, S_REG_RESET, "STATUS");
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, S_REG_RESET, "ERROR");
+    reg_expect(REG_BLOCKS_OUT, 32'hFFFF_FFFF, 32'h0, S_REG_RESET, "BLOCKS_OUT");
+    reg_expect(REG_ERROR_BLOCKS, 32'hFFFF_FFFF, 32'h0, S_REG_RESET, "ERROR_BLOCKS");
+    for (int n = 0; n < 20; n++)
+      reg_expect(REG_SHADOW + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, S_REG_RESET, "shadow");
+
+    note("read-write registers, unnamed bits and address bits 1:0");
+    for (int n = 0; n < 20; n++) begin
+      value = (n == 0) ? 32'hFFFF_FFFF : rand32(RNG_AXI);
+      reg_write(REG_SHADOW + 12'(4 * n) + 12'(rand_range(RNG_AXI, 0, 3)), value);
+      shadow_img[n] = (n == 0) ? value & FRAME_MASK : value;
+    end
+    for (int n = 0; n < 20; n++)
+      reg_expect(REG_SHADOW + 12'(4 * n), 32'hFFFF_FFFF, shadow_img[n], n == 0 ? S_REG_RES : S_REG_ADDR,
+                 "shadow readback");
+    reg_expect(REG_SHADOW + 12'd3, 32'hFFFF_FFFF, shadow_img[0], S_REG_ADDR, "FRAME read at offset 0x023");
+    reg_expect(REG_ID + 12'd2, 32'hFFFF_FFFF, ID_VALUE, S_REG_ADDR, "ID read at offset 0x002");
+    reg_write(REG_CTRL + 12'd1, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h2, S_REG_RES, "CTRL written with 0xFFFFFFFE");
+    reg_write(REG_CTRL + 12'd3, 32'h0);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_REG_ADDR, "CTRL written with 0 at offset 0x007");
+
+    note("write strobes");
+    for (int n = 0; n < 24; n++) begin
+      index = rand_range(RNG_AXI, 0, 19);
+      value = rand32(RNG_AXI);
+      strb = 4'(rand_range(RNG_AXI, 0, 15));
+      axi_write(REG_SHADOW + 12'(4 * index), value, strb, resp);
+      if (resp != OKAY)
+        fail(S_REG_OKAY, $sformatf("strobed write: response %0d", resp));
+      for (int b = 0; b < 4; b++)
+        if (strb[b])
+          shadow_img[index][8 * b +: 8] = value[8 * b +: 8];
+      if (index == 0)
+        shadow_img[0] = shadow_img[0] & FRAME_MASK;
+      reg_expect(REG_SHADOW + 12'(4 * index), 32'hFFFF_FFFF, shadow_img[index], S_REG_WSTRB,
+                 $sformatf("wstrb %b", strb));
+    end
+
+    note("read-only registers and unmapped addresses");
+    expect_response(1'b1, REG_ID, 32'h0, 4'hF, SLVERR, S_REG_SLVERR);
+    expect_response(1'b1, REG_STATUS + 12'd1, 32'hF, 4'hF, SLVERR, S_REG_SLVERR);
+    expect_response(1'b1, REG_BLOCKS_OUT, 32'h55, 4'hF, SLVERR, S_REG_SLVERR);
+    expect_response(1'b1, REG_ERROR_BLOCKS, 32'h55, 4'hF, SLVERR, S_REG_SLVERR);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, S_REG_SLVERR, "ID after a write");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, S_REG_SLVERR, "STATUS after a write");
+    reg_expect(REG_BLOCKS_OUT, 32'hFFFF_FFFF, 32'h0, S_REG_SLVERR, "BLOCKS_OUT after a write");
+    reg_expect(REG_ERROR_BLOCKS, 32'hFFFF_FFFF, 32'h0, S_REG_SLVERR, "ERROR_BLOCKS after a write");
+    unmapped[0] = 12'h018;
+    unmapped[1] = 12'h01F;
+    unmapped[2] = 12'h070;
+    unmapped[3] = 12'h075;
+    unmapped[4] = 12'h100;
+    unmapped[5] = 12'h420;
+    unmapped[6] = 12'h804;
+    unmapped[7] = 12'hFFC;
+    foreach (unmapped[n]) begin
+      expect_response(1'b1, unmapped[n], 32'hFFFF_FFFF, 4'hF, SLVERR, S_REG_SLVERR);
+      expect_response(1'b0, unmapped[n], 32'h0, 4'h0, SLVERR, S_REG_SLVERR);
+    end
+    for (int n = 0; n < 20; n++)
+      reg_expect(REG_SHADOW + 12'(4 * n), 32'hFFFF_FFFF, shadow_img[n], S_REG_SLVERR, "shadow after SLVERR writes");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_REG_SLVERR, "CTRL after SLVERR writes");
+
+    note("CTRL and commit");
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h2, S_REG_RW, "IRQ_EN set");
+    axi_write(REG_CTRL, 32'h1, 4'h0, resp);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h2, S_REG_WSTRB, "CTRL after an empty strobe");
+    shadow_known = 1'b0;
+    irq_en_img = 1'b0;
+    write_shadow(plain_cfg(64, 64, 1'b0));
+
+    // the commit is pending only once the data handshake has completed too
+    force_delay_w = 24;
+    fork
+      axi_write(REG_CTRL, 32'h1, 4'hF, resp);
+      begin
+        wait (s_axi_awvalid === 1'b1);
+        repeat (10) @(posedge aclk);
+        axi_read(REG_CTRL, data, resp_read);
+        if (data !== 32'h2 || s_axi_wvalid === 1'b1)
+          fail(S_COMMIT_HS, $sformatf("CTRL %h with the address of a commit write taken and its data not yet offered",
+                                      data));
+        axi_read(REG_STATUS, data, resp_read);
+        if (data !== 32'h0 || s_axi_wvalid === 1'b1)
+          fail(S_COMMIT_HS, $sformatf("STATUS %h with the address of a commit write taken and its data not yet offered",
+                                      data));
+      end
+    join
+    force_delay_w = -1;
+    commit_outstanding = 1'b1;
+    wait_active("first commit");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_COMMIT_NOW, "commit applied at once");
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, S_CTRL, "commit pending while active");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h3, S_CTRL, "COMMIT_PENDING");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, S_CTRL, "writing 0 keeps the pending commit");
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, S_CTRL, "IRQ_EN with the commit pending");
+    irq_en_img = 1'b1;
+
+    // the pending commit goes in at the first frame start
+    note("ERROR W1C and irq");
+    random_rate(0, 0, 100);
+    begin
+      int frame;
+      int id;
+      frame = new_frame(plain_cfg(64, 64, 1'b0), 1'b0);
+      fill_depth(frame, 500, 2, 2, 3);
+      id = add_block(frame, make_header(0, 0, 0, 30, 10, 1'b1), 2, INIT_RANDOM, 0);
+      id = add_block(frame, make_header(0, 0, 0, 10, 30, 1'b0), 3, INIT_RANDOM, 0);
+      queue_depth(frame, 0, 0, 0);
+      run_scene(20000, "W1C scene");
+    end
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h2, S_COMMIT_FS, "commit applied at frame start");
+    check_counters("W1C");
+    if (irq !== 1'b1)
+      fail(S_IRQ, "irq low with IRQ_EN and ERROR.WINDOW set");
+    reg_write(REG_ERROR, 32'h0);
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h1, S_W1C, "ERROR after writing 0");
+    axi_write(REG_ERROR, 32'h1, 4'h0, resp);
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h1, S_REG_WSTRB, "ERROR after an empty strobe");
+    reg_write(REG_ERROR + 12'd2, 32'hFFFF_FFFF);
+    wait_clk(12);
+    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, S_W1C, "ERROR after W1C");
+    wait_clk(10);
+    if (irq !== 1'b0)
+      fail(S_IRQ, "irq still set after ERROR clear");
+
+    note("read and write of one register on the same edge");
+    axi_fast = 1'b1;
+    same_edge = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      old_value = shadow_img[5];
+      value = rand32(RNG_AXI);
+      fork
+        begin
+          repeat (trial % 3) @(posedge aclk);
+          axi_write(REG_SHADOW + 12'd20, value, 4'hF, resp);
+        end
+        begin
+          repeat (trial / 3 % 2) @(posedge aclk);
+          axi_read(REG_SHADOW + 12'd20, data, resp_read);
+        end
+      join
+      shadow_img[5] = value;
+      if (resp != OKAY || resp_read != OKAY)
+        fail(S_REG_OKAY, $sformatf("write and read of one register: responses %0d and %0d", resp, resp_read));
+      if ((aw_edge > w_edge ? aw_edge : w_edge) == ar_edge) begin
+        same_edge = same_edge + 1;
+        if (data !== old_value)
+          fail(S_SAME_EDGE, $sformatf("read on the write's edge returned %h, old value %h, new %h", data, old_value,
+                                      value));
+      end else if (ar_edge < (aw_edge > w_edge ? aw_edge : w_edge) && data !== old_value) begin
+        fail(S_SAME_EDGE, $sformatf("read before the write returned %h, old value %h", data, old_value));
+      end
+    end
+    note($sformatf("read and write on the same edge in %0d of 8 trials", same_edge));
+    if (same_edge == 0)
+      fail(S_BENCH, "no trial put the read and the write on the same edge");
+    axi_fast = 1'b0;
+
+    note("CTRL write and STATUS read on the same edge");
+    status_against_commit(same_edge);
+    note($sformatf("commit write and STATUS read on the same edge in %0d of 4 trials", same_edge));
+    if (same_edge == 0)
+      fail(S_BENCH, "no trial put the STATUS read and the commit write on the same edge");
+    irq_en_img = 1'b0;
+    shadow_known = 1'b0;
+    for (int n = 0; n < 20; n++)
+      shadow_img[n] = 32'd0;
+    commit_outstanding = 1'b0;
+    reg_write(REG_CTRL, 32'h2);
+    irq_en_img = 1'b1;
+
+    // The slave must answer SLVERR from 8 cycles after rst_n falls; accesses
+    // are offered from the fall on, and the response rule is checked for
+    // every access by the master against the handshake times.
+    note("accesses while the clk domain is in reset");
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        flush_streams();
+        repeat (400) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (rst_n === 1'b0);
+        for (int n = 0; n < 6; n++)
+          axi_read(REG_STATUS, data, resp);
+        expect_response(1'b0, REG_ERROR, 32'h0, 4'h0, SLVERR, S_IN_RESET);
+        expect_response(1'b0, REG_BLOCKS_OUT, 32'h0, 4'h0, SLVERR, S_IN_RESET);
+        expect_response(1'b0, REG_ERROR_BLOCKS, 32'h0, 4'h0, SLVERR, S_IN_RESET);
+        axi_read(REG_ID, data, resp);
+        if (resp != OKAY || data !== ID_VALUE)
+          fail(S_IN_RESET, $sformatf("ID read in clk reset: %h response %0d", data, resp));
+        reg_expect(REG_SHADOW + 12'd4, 32'hFFFF_FFFF, shadow_img[1], S_IN_RESET, "shadow read in clk reset");
+        expect_response(1'b1, REG_CTRL, 32'h1, 4'hF, SLVERR, S_IN_RESET);
+        reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h2, S_IN_RESET, "CTRL after a refused commit, IRQ_EN kept");
+        expect_response(1'b1, REG_ERROR, 32'h1, 4'hF, SLVERR, S_IN_RESET);
+        expect_response(1'b1, REG_CTRL, 32'h0, 4'hF, OKAY, S_IN_RESET);
+        irq_en_img = 1'b0;
+        reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_IN_RESET, "CTRL written without commit in clk reset");
+        reg_write(REG_SHADOW + 12'd4, 32'h1234_5678);
+        shadow_img[1] = 32'h1234_5678;
+        reg_expect(REG_SHADOW + 12'd4, 32'hFFFF_FFFF, shadow_img[1], S_IN_RESET, "shadow written in clk reset");
+        wait (rst_n === 1'b1);
+        for (int n = 0; n < 12; n++)
+          axi_read(REG_STATUS, data, resp);
+      end
+    join
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, "STATUS after clk reset without commit");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, "CTRL after clk reset");
+  endtask
+
+  // RUN
+  task automatic finish_run();
+    int ambiguous;
+    finished = 1'b1;
+    if (test_name == "workload" && !figure_printed)
+      $display("FIGURE throughput_permille 0");
+    ambiguous = 0;
+    foreach (blk_err[n])
+      if (blk_err[n] == ERR_EITHER && blk_seen_err[n] >= 0)
+        ambiguous = ambiguous + 1;
+    $display("[%0d] %s: %0d blocks out, %0d error-flagged, %0d with err taken from the design, %0d failures", cycle,
+             run_name, blocks_out_model, err_blocks_model, ambiguous, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    max_cycles = 150000;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    run_name = $test$plusargs("seed=") ? $sformatf("%s seed %0d", test_name, seed) : test_name;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("depth_hold_limit=%d", held_limit));
+    for (int n = 0; n < 8; n++)
+      rng[n] = new(64'h9E37_79B9_7F4A_7C15 * 64'(longint'(seed) * 8 + longint'(n) + 1) ^ 64'hD1B5_4A32_D192_ED03);
+    src_rule_frame = $test$plusargs("break_frame_rule");
+    src_rule_permit = $test$plusargs("break_permit_rule");
+    for (int l = 0; l < 4; l++)
+      first_ready[l] = -1;
+    first_beat = -1;
+    held_frame = -1;
+    bo_ready_pct = 100;
+    src_last_lane = 3;
+    first_after_reset = 1'b1;
+    tp_first = -1;
+    tp_last = -1;
+    $display("test %s seed %0d period %0d units a half cycle", test_name, seed, half_ps);
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "frames":   test_frames();
+      "window":   test_window();
+      "discard":  test_discard();
+      "resets":   test_resets();
+      "crossing": test_crossing();
+      "axi":      test_axi();
+      default:    fail(S_BENCH, {"unknown test ", test_name});
+    endcase
+    wait_clk(20);
+    if (blocks_pending() != 0)
+      fail(S_OUT_BLOCK, $sformatf("%0d blocks outstanding at the end", blocks_pending()));
+    finish_run();
+  end
+
+endmodule
