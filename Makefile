@@ -199,11 +199,11 @@ lock:
 # The three configurations share the top-level testbench, so their bench builds run side by side.
 bench:
 	mkdir -p $(BUILD)/signoff
-	for level in $(LEVELS); do \
+	pids=""; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench \
-	    > $(BUILD)/signoff/$$level.bench.log 2>&1 & \
+	    > $(BUILD)/signoff/$$level.bench.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do tail -8 $(BUILD)/signoff/$$level.bench.log; done; \
 	exit $$status
 

@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=crossing",
       "+test=axi"
-    ]
+    ],
+    "timescale": "1ps/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/voxel.py",

@@ -25,7 +25,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - Two return paths per port with sequence numbers, reorder buffer in
        the pipe.
-     - ``xbar`` run; model check of two grants to one port
+     - ``frames`` run (R1 scenes, results only: the grants are not visible at the ports); model check of two grants to one port
    * - R2
      - Arbitration after the distribution register re-presented a
        just-granted entry, so the lookahead served twice or fell to one
@@ -33,7 +33,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - Four oldest entries in the distribution register, previous grants
        broadcast and masked, sequence numbers on requests.
-     - crossbar model on the workload; ``workload`` run
+     - crossbar model on the workload; ``workload`` and ``frames`` runs
    * - R3
      - With frames back to back no lane is idle, so a commit "while idle"
        never applied or landed mid-frame, and the next frame's first block
@@ -71,21 +71,21 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - medium
      - Active set invalid after the reset; ``bi_ready`` and ``di_ready``
        low until a commit; commit and status answer SLVERR in reset.
-     - ``reset_clk`` run
+     - ``resets`` run
    * - R8
      - An ``aclk`` reset alone lost errors raised in ``clk``, and one-cycle
        strobes were missed on every second edge.
      - medium
      - Sticky bits and counters in ``clk``, mirrored in ``aclk``; levels or
        two-cycle holds between the clocks.
-     - ``reset_aclk`` run
+     - ``crossing`` run
    * - R9
      - Under plain valid/ready one lane waiting for admission held a beat
        and stopped all four lanes.
      - medium
      - Per-lane ready, with the source presenting a lane's beat only while
        its ready is high; per-lane skid entries.
-     - ``lanes`` run (one lane held 1,500 cycles)
+     - ``window`` run (one lane held while the others run)
    * - R10
      - Each block paid a load restart and an admission round trip.
      - medium
@@ -126,7 +126,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - After a window restart the loader discards beats until ``di_sof``,
        and only that beat starts row 0.
-     - ``frames`` run (case with old rows left unread)
+     - ``discard`` run (512 x 480 frame, last block on rows 300 to 340)
    * - S2
      - The commit was applied at the last depth response of the old frame,
        about ten cycles before the back end finished its last voxels, so
@@ -135,7 +135,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - The frame-start hold waits until every earlier block has written
        back its last voxel (``adm_wb``); rows are still released at the
        last depth response.
-     - ``frames`` run (commit changing truncation and weights)
+     - ``frames`` run (F2: commit changing truncation and weights)
    * - S3
      - A, B, C in one lane with rows 10-20, 100-120, 12-30 and R = 64: C
        holds ``release_row`` at 12, so B's row 120 is never loaded, and B
@@ -143,7 +143,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - At capture a block is also flagged when ``v_lo + R <= v_hi`` of an
        earlier reserved block that is not flagged.
-     - ``window`` run (case A, B, C); model check
+     - ``window`` run (F3: case A, B, C); model check
    * - S4
      - With the per-lane ready the source passed a frame-start block on a
        full lane and sent an old-frame block after it, which was then
@@ -161,7 +161,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - With nothing reserved ``release_row`` keeps its last value, so it
        never decreases within a frame.
-     - ``window`` run (case A, B, C, D)
+     - ``window`` run (error prediction with a never-decreasing ``release_row``)
    * - S6
      - A frame-start block captured before the restart was checked against
        the old frame's ``release_row`` and flagged on every later frame.
@@ -176,7 +176,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - Flagged blocks are admitted at once; ``adm_done`` is the last voxel
        leaving the reorder stage, with or without depth.
-     - ``window`` run (flagged span, block outside the frame)
+     - ``window`` run (flagged blocks leave before their frame's depth)
    * - S8
      - Nothing tied a depth frame to a block frame, so a block stream that
        skipped frames integrated stale depth.
@@ -190,7 +190,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - high
      - ``bi_ready[k]`` is a permission for the next cycle; every presented
        beat transfers.
-     - every testbench run; ``lanes`` run
+     - permission assertion in every testbench run
    * - S10
      - The kit's SRAM models OR a write into the old word, so reused
        addresses read corrupted data in simulation.
@@ -219,35 +219,35 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - medium
      - One-cycle snapshot of the shadow set, only the consumed commit
        cleared, and the order broadcast, restart, capture.
-     - ``frames`` run (shadow write and commit during the apply)
+     - not yet covered: the testbench has no case of a commit written after the snapshot or while a frame-start block is held
    * - S14
      - A second commit before the first block changed ``FRAME`` under a
        window already being loaded.
      - medium
      - Every frame-start block restarts the window, the first after a reset
        too; the loader holds the first ``di_sof`` until then.
-     - ``reset_clk`` and ``frames`` runs
+     - ``resets`` and ``frames`` runs
    * - S15
      - ``di_ready`` was said to fall at a ``di_sof`` beat, which a
        registered ready cannot do.
      - medium
      - The top holds the ``di_sof`` beat and those behind it; ``di_ready``
        falls once its buffer is full, and no beat is lost.
-     - ``frames`` run
+     - ``frames`` run (R3 with ``di_sof`` early and the block stream paused)
    * - S16
      - The 65% and 35% port shares fill the period, so 80 ps of legal skew
        failed flat timing with both levels closed.
      - medium
      - The top keeps 60 ps of its 481.5 ps for skew between port
        registers; hold closes against 0 ps.
-     - flat timing script (skew and slack between partitions)
+     - flat timing script, not yet written
    * - S17
      - A clear held for two ``clk`` cycles could erase an error raised in
        the second.
      - medium
      - The clear acts in exactly one ``clk`` cycle, and an error in that
        cycle wins.
-     - ``reset_aclk`` run (error on each phase against a clear)
+     - ``crossing`` run (clears swept across an error); the single cycle itself is not visible at the ports
    * - S18
      - Writes to read-only registers, address bits 1:0, reserved bits and
        several reset-time accesses had no stated outcome.
@@ -261,7 +261,7 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - Window bounded (in reset from 8 cycles after ``rst_n`` falls to 16
        after it rises), mirrors within 4 ``aclk`` cycles, stream rules
        after a reset.
-     - ``reset_clk`` and ``axi`` runs
+     - ``resets`` and ``axi`` runs (window checked on every access)
    * - S20
      - The budget left out the depth stream: a 512 x 480 frame used to row
        479 needs at least 31,262 cycles.

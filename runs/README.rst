@@ -182,8 +182,30 @@ typical view only, so every slack that crosses one is an estimate.
      -
      - 9,808.3
      - `Placement of every level <placement.rst>`_
+   * - 9
+     - tsdf_top
+     - placement, repaired
+     - 5.5
+     - 0.0
+     - 0.9
+     -
+     -
+     - 11,695.2
+     - `Hub links of the top <top_hub_links.rst>`_
+   * - 10
+     - tsdf_top
+     - placement, repaired
+     - -224.8
+     - -15,526.3
+     - 23.9
+     -
+     -
+     - 13,217.7
+     - `Hub links of the top <top_hub_links.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
 the sorted per-file sums). Run 8 started from an empty build on rtl/ as it stood at
 23:33, hash ``1ace93d844a0``, as CI runs it (``make -j2 place NUM_CORES=4``, 3 min 36 s).
+Run 9 is the top alone on commit d4275b3 (the partitions unchanged since run 8). Run 10 is
+run 9 with the output pins reordered, and was reverted.

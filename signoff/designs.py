@@ -39,7 +39,9 @@ for level, files in levels.items():
         reset = {"port": "rst_n", "active": "low", "sync": True}
         others = [name for name in package + rtl if name not in files]
         bench = {"top": "tsdf_tb", "files": others + bench_files, "instance": instances[level]}
-    bench.update({"inc": [], "data": ["tests/cases/workload"], "seconds": 40, "plusargs": runs})
+    # The bench counts its delays in picoseconds.
+    bench.update({"inc": [], "data": ["tests/cases/workload"], "seconds": 40, "plusargs": runs,
+                  "timescale": "1ps/1ps"})
     design = {
         "top": level,
         "files": files,

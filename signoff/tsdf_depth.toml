@@ -9,6 +9,10 @@ gds = "build/tsdf_depth/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The other partition's SRAM stands in the bench, which runs the whole top.
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsdf_depth.sdc"]

@@ -9,6 +9,10 @@ gds = "build/tsdf_lane/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The other partition's SRAM stands in the bench, which runs the whole top.
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsdf_lane.sdc"]
