@@ -60,9 +60,20 @@ module top_drain
   assign word_index = word_first ? 2'd0 : write_word;
   assign beat_done  = word_valid && word_index == 2'(WORDS - 1);
 
+  // Each word slot is written under its own constant index, because a write with two
+  // variable indexes into the packed entries was read differently by some tools.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        if (word_valid && write_ptr == PTR_W'(entry) && word_index == 2'(word)) begin
+          entry_data[entry][word * WORD_W +: WORD_W] <= word_data;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      entry_data[write_ptr][word_index * WORD_W +: WORD_W] <= word_data;
       if (word_index == 2'd0) begin
         entry_user[write_ptr] <= word_user;
       end
