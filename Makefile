@@ -196,11 +196,11 @@ test-model:
 lock:
 	signoff lock
 
-# The three configurations share the top-level testbench, so their bench builds run side by side.
+# The three configurations share the top-level testbench, so their bench and mutant runs go side by side.
 bench:
 	mkdir -p $(BUILD)/signoff
 	pids=""; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench \
 	    > $(BUILD)/signoff/$$level.bench.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
