@@ -347,6 +347,50 @@ other generated scenes the worst port ranged from 90.6% (9 mm voxels) to
 94.9%. The model leaves out AXI, resets, commits and output back-pressure,
 and its lane latencies are estimates.
 
+Measured size
+-------------
+
+The first full synthesis came out well above the estimates. We keep
+``PIPES = 2``, because at 1 the rate halves and the throughput figure
+would fall to about 490, under the locked 875.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized (trial)
+     - placed (flow)
+     - largest parts
+   * - lane, ``PIPES = 2``
+     - 65,000
+     - 97,584
+     - 117,194
+     - two voxel pipes, about 41,000 cells each
+   * - lane, ``PIPES = 1``
+     - 
+     - 53,572
+     - not placed
+     - 
+   * - depth partition
+     - 30,000 to 40,000
+     - 49,854
+     - 65,990
+     - return select, about 25,000 (16 paths x 128 sources x 16 bits)
+   * - top
+     - 28,000
+     - 52,620
+     - 70,388
+     - gearboxes, drain and output buffers, hub transport registers
+
+A voxel pipe holds an exact reciprocal and floor division, a 50-entry
+context store and a 32-slot reorder buffer, and each multiplier is
+pipelined to 600 ps. The lane at about 110,000 synthesized cells is at the
+size that the sign-off command is known to fit on this machine in one
+level, so a whole sign-off run of the lane is a risk to watch. The
+outline follows the measured areas (``flow/README.rst``) and is not yet
+frozen.
+
 Verification and sign-off
 -------------------------
 

@@ -202,6 +202,36 @@ typical view only, so every slack that crosses one is an estimate.
      -
      - 13,217.7
      - `Hub links of the top <top_hub_links.rst>`_
+   * - 11
+     - tsdf_lane
+     - placement, repaired
+     - -3.9
+     - -3.9
+     - 20.4
+     -
+     -
+     - 18,979.6
+     - `Clean run of commit 0bc8edc <clean_run.rst>`_
+   * - 11
+     - tsdf_depth
+     - placement, repaired
+     - 1.3
+     - 0.0
+     - 21.7
+     -
+     -
+     - 8,978.4
+     - `Clean run of commit 0bc8edc <clean_run.rst>`_
+   * - 11
+     - tsdf_top
+     - placement, repaired
+     - 0.3
+     - 0.0
+     - 1.0
+     -
+     -
+     - 11,645.4
+     - `Clean run of commit 0bc8edc <clean_run.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -209,3 +239,6 @@ the sorted per-file sums). Run 8 started from an empty build on rtl/ as it stood
 23:33, hash ``1ace93d844a0``, as CI runs it (``make -j2 place NUM_CORES=4``, 3 min 36 s).
 Run 9 is the top alone on commit d4275b3 (the partitions unchanged since run 8). Run 10 is
 run 9 with the output pins reordered, and was reverted.
+Run 11 is a fresh clone of commit 0bc8edc built from an empty ``build/`` with CI's
+commands, in 11 min 34 s for placement, the checks, the equivalence check and the early
+sign-off of every level.

@@ -1,0 +1,28 @@
+Clean run of commit 0bc8edc
+===========================
+
+Run 11 cloned commit 0bc8edc into an empty folder and ran CI's flow commands with an
+empty home folder: ``make -j2 place NUM_CORES=4``, ``make check check-fails slack``,
+``make equiv equiv-fails`` and ``make -j3 early``. It took 11 min 34 s and exited 0.
+The bench and the mutant check were run on their own beforehand (about 6 minutes for
+the three levels side by side).
+
+The drain packing had just changed (one constant index per word slot), so the top was
+placed again: 70,206 cells and +0.3 ps at SS, against 70,388 cells and +5.5 ps in run 9.
+The partitions were unchanged from run 8.
+
+.. code-block:: text
+
+   tsdf_lane: Verdict: EQUIVALENT (exit 0) ... eqcheck took 37 s
+   tsdf_depth: Verdict: EQUIVALENT (exit 0) ... eqcheck took 18 s
+   tsdf_top: Verdict: EQUIVALENT (exit 0) ... eqcheck took 9 s
+   equiv-fails: Verdict: NOT-EQUIVALENT (exit 1)
+   SIGNOFF PARTIAL tsdf_lane, tsdf_depth, tsdf_top (early: placement, sdc, constrained, exceptions)
+
+The floorplan check passed every item at every level, and failed on the broken copy as
+it must (a top cell in the keep-out, a lane pin on M6). The early runs read the
+lock comparison as not applicable, because a clone outside the project's workspace has
+nothing to compare with; in the working tree it passes.
+
+Not checked in this run: clock trees, routing, hold with propagated clocks, the fast
+corner, flat timing across the levels and IR drop.
