@@ -75,7 +75,8 @@
       "+test=discard",
       "+test=resets",
       "+test=crossing",
-      "+test=axi"
+      "+test=axi",
+      "+test=range"
     ],
     "timescale": "1ps/1ps"
   },

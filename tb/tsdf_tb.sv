@@ -123,6 +123,7 @@ module tsdf_tb;
 
   localparam int INIT_HASH = 0;
   localparam int INIT_RANDOM = 1;
+  localparam int INIT_WIDE = 2;
 
   localparam int ERR_NO = 0;
   localparam int ERR_YES = 1;
@@ -370,6 +371,7 @@ module tsdf_tb;
   time         w_edge;
   time         ar_edge;
   bit          commit_outstanding;
+  bit          commit_after_capture;  // next commit only after the last frame start
 
   // FRAMES AND BLOCKS
   function automatic int new_frame(cfg_t cfg, bit commit);
@@ -527,7 +529,7 @@ module tsdf_tb;
     blk_bad.push_back(0);
     blk_sum_out.push_back(32'd0);
     blk_sum_own.push_back(32'd0);
-    voxels = block_voxels(header, init == INIT_RANDOM, w_max, {rand32(RNG_VOXEL), rand32(RNG_VOXEL)});
+    voxels = block_voxels(header, init, w_max, {rand32(RNG_VOXEL), rand32(RNG_VOXEL)});
     for (int n = 0; n < 512; n++) begin
       vox_in.push_back(voxels[n]);
       vox_ok.push_back(32'd0);
@@ -1417,6 +1419,24 @@ module tsdf_tb;
     commit_outstanding = 1'b1;
   endtask
 
+  // A commit that became pending before the previous frame's snapshot would
+  // go in at that frame start, so the next commit waits until the frame-start
+  // header of the previous frame has transferred and is no longer held.
+  task automatic wait_frame_captured(input int frame, input int epoch);
+    logic [31:0] data;
+    int          resp;
+    wait (frm_sent[frame] > 0 || epoch != scene_epoch);
+    wait_clk(16);
+    for (int n = 0; n < 4000 && epoch == scene_epoch; n++) begin
+      axi_read(REG_STATUS, data, resp);
+      if (resp == OKAY && data[2] == 1'b0)
+        return;
+      repeat (8) @(posedge aclk);
+    end
+    if (epoch == scene_epoch)
+      fail(S_STATUS, $sformatf("frame-start block of frame %0d still held long after its header", frame));
+  endtask
+
   // Commits each queued frame once the previous commit is applied, then lets
   // the source start the frame.
   task automatic release_frames();
@@ -1427,6 +1447,8 @@ module tsdf_tb;
       frame = frames_released;
       if (frm_commit[frame]) begin
         wait_commit_applied(4000);
+        if (commit_after_capture && frame > frame_floor)
+          wait_frame_captured(frame - 1, epoch);
         if (epoch != scene_epoch)
           break;
         write_shadow(frm_cfg[frame]);
@@ -2621,6 +2643,237 @@ module tsdf_tb;
     reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, S_RST_TABLE, "CTRL after clk reset");
   endtask
 
+  // TEST: FULL-RANGE ARITHMETIC AND BANK CONFLICTS
+  // Depth over the whole 16-bit range: holes, values at and above 2048 mm,
+  // values next to 65535 and values near the surface.
+  function automatic void fill_depth_wide(int frame, int near_mm);
+    int width;
+    int height;
+    int pick;
+    int value;
+    width = frame_width(frm_cfg[frame]);
+    height = frame_height(frm_cfg[frame]);
+    for (int n = 0; n < width * height; n++) begin
+      pick = rand_range(RNG_SCENE, 0, 99);
+      if (pick < 6)
+        value = 0;
+      else if (pick < 14)
+        value = 65535 - rand_range(RNG_SCENE, 0, 3);
+      else if (pick < 26)
+        value = 2048 + rand_range(RNG_SCENE, 0, 2047);
+      else if (pick < 42)
+        value = near_mm + rand_range(RNG_SCENE, -40, 40);
+      else
+        value = rand_range(RNG_SCENE, 1, 65535);
+      depth_pixel[frm_pixels[frame] + n] = value[15:0];
+    end
+  endfunction
+
+  // Blocks of the rows by_lo to by_hi, in projection order. Within a row of
+  // equal v_lo the columns go in pairs 256 pixels apart, so the lanes running
+  // side by side read different words of the same depth banks.
+  function automatic int paired_blocks(int frame, int pairs, int half, int by_lo, int by_hi, int init);
+    cfg_t cfg;
+    int   v_lo;
+    int   v_hi;
+    int   found_lo [$];
+    int   found_hi [$];
+    int   found_x [$];
+    int   found_y [$];
+    int   order [$];
+    int   columns [$];
+    int   pick;
+    int   id;
+    cfg = frm_cfg[frame];
+    for (int by = by_lo; by <= by_hi; by++) begin
+      columns.delete();
+      for (int n = 0; n < half; n++)
+        columns.push_back(n);
+      while (columns.size() > pairs)
+        columns.delete(rand_range(RNG_SCENE, 0, columns.size() - 1));
+      foreach (columns[n]) begin
+        for (int side = 0; side < 2; side++) begin
+          if (block_rows(cfg, columns[n] - half + side * half, by, 0, v_lo, v_hi) > 0) begin
+            found_lo.push_back(v_lo);
+            found_hi.push_back(v_hi);
+            found_x.push_back(columns[n] - half + side * half);
+            found_y.push_back(by);
+          end
+        end
+      end
+    end
+    for (int n = 0; n < found_lo.size(); n++)
+      order.push_back(n);
+    for (int a = 1; a < order.size(); a++) begin
+      pick = order[a];
+      for (int b = a; b > 0 && found_lo[order[b - 1]] > found_lo[pick]; b--) begin
+        order[b] = order[b - 1];
+        order[b - 1] = pick;
+      end
+    end
+    foreach (order[n]) begin
+      pick = order[n];
+      id = add_block(frame, make_header(found_x[pick], found_y[pick], 0, found_lo[pick], found_hi[pick], n == 0),
+                     n % 4, init, 0);
+    end
+    return order.size();
+  endfunction
+
+  // Camera with voxel columns 64 pixels apart, so that the voxels of a block
+  // row share one tile column modulo eight and all ports read two banks.
+  // Blocks of one block row go out in order of bz, two image rows apart, so
+  // the lanes running side by side read different words of those banks.
+  function automatic int bank_frame(int column);
+    cfg_t cfg;
+    int   frame;
+    int   v_lo;
+    int   v_hi;
+    int   n;
+    cfg = make_cfg(512, 64, 1'b0, 80.0, 8000.0, 200.0, 65535.0, rand_range(RNG_SCENE, 1, 65535), 65535, 0.0, 0.0,
+                   0.0, 0.0, 0.0);
+    cfg[CFG_FX] = q16(6400.0);
+    cfg[CFG_CX] = q16(real'(8 * column + 3));
+    cfg[CFG_CY] = q16(32.0);
+    cfg[CFG_R00 + 5] = q16(10.0);
+    cfg[CFG_R00 + 8] = q16(2.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth_wide(frame, 8000);
+    n = 0;
+    for (int by = -2; by <= 1; by++) begin
+      for (int bz = 0; bz < 4; bz++) begin
+        if (block_rows(cfg, 0, by, bz, v_lo, v_hi) > 0) begin
+          void'(add_block(frame, make_header(0, by, bz, v_lo, v_hi, n == 0), n % 4, INIT_WIDE, 0));
+          n = n + 1;
+        end
+      end
+    end
+    queue_depth(frame, 0, 0, 0);
+    return n;
+  endfunction
+
+  // Blocks whose header rows hold only the voxel (7, 7, 7), the last voxel
+  // of its pipe, so that voxel reads depth and goes through the update
+  // alone after the rest of the block has left. One lane takes up to four
+  // of them in a frame of its own, with the output path to itself.
+  function automatic int tail_frame(int lane);
+    cfg_t   cfg;
+    int     frame;
+    geom_t  geom;
+    longint u;
+    longint v;
+    longint zh;
+    longint top_v;
+    longint top_u;
+    bit     unique_top;
+    int     found_v [$];
+    int     found_x [$];
+    int     found_y [$];
+    int     order [$];
+    int     pick;
+    cfg = make_cfg(64, 64, 1'b0, 4.0, 500.0, 64.0, 20.0, 8, 200, -0.2, 0.0, 0.2, 0.0, 0.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 490, 0, 2, 0);
+    for (int by = -8; by <= 7 && found_v.size() < 4 * lane + 4; by++) begin
+      for (int bx = -8; bx <= 7 && found_v.size() < 4 * lane + 4; bx++) begin
+        geom = block_geom(cfg, make_header(bx, by, 0, 0, 0, 1'b0));
+        unique_top = project(geom, 7, 7, 7, top_u, top_v, zh) && top_u >= 0 && top_u < 64 && top_v >= 0 &&
+                     top_v < 64;
+        for (int n = 0; n < 511 && unique_top; n++)
+          if (project(geom, n % 8, (n / 8) % 8, n / 64, u, v, zh) && u >= 0 && u < 64 && v >= top_v)
+            unique_top = 1'b0;
+        if (unique_top) begin
+          found_v.push_back(int'(top_v));
+          found_x.push_back(bx);
+          found_y.push_back(by);
+        end
+      end
+    end
+    for (int n = 4 * lane; n < found_v.size(); n++)
+      order.push_back(n);
+    for (int a = 1; a < order.size(); a++) begin
+      pick = order[a];
+      for (int b = a; b > 0 && found_v[order[b - 1]] > found_v[pick]; b--) begin
+        order[b] = order[b - 1];
+        order[b - 1] = pick;
+      end
+    end
+    foreach (order[n]) begin
+      pick = order[n];
+      void'(add_block(frame, make_header(found_x[pick], found_y[pick], 0, found_v[pick], found_v[pick], n == 0), lane,
+                      INIT_WIDE, 0));
+    end
+    queue_depth(frame, 0, 0, 0);
+    return order.size();
+  endfunction
+
+  task automatic test_range();
+    cfg_t cfg;
+    int   frame;
+    int   count;
+    real  trunc_mm [4];
+    int   w_obs [4];
+    int   w_max [4];
+    both_reset(32);
+    full_rate();
+    commit_after_capture = 1'b1;
+
+    // truncation and weights at both ends of their ranges
+    trunc_mm[0] = 65535.0;
+    w_obs[0] = 65535;
+    w_max[0] = 65535;
+    trunc_mm[1] = 65535.0;
+    w_obs[1] = rand_range(RNG_SCENE, 1, 300);
+    w_max[1] = rand_range(RNG_SCENE, 30000, 65534);
+    trunc_mm[2] = 3.0;
+    w_obs[2] = rand_range(RNG_SCENE, 20000, 65535);
+    w_max[2] = rand_range(RNG_SCENE, 1, 40);
+    trunc_mm[3] = rand_real(RNG_SCENE, 500.0, 4000.0);
+    w_obs[3] = 1;
+    w_max[3] = 65535;
+
+    // A frame of 512 x 64 pixels, 16 pixels a block, bank conflicts on every port
+    for (int f = 0; f < 4; f++) begin
+      note($sformatf("full-range depth and weights, frame %0d: TRUNC %0d mm, W_OBS %0d, W_MAX %0d", f,
+                     int'(trunc_mm[f]), w_obs[f], w_max[f]));
+      cfg = make_cfg(512, 64, 1'b0, 2.5, 500.0, 400.0, trunc_mm[f], w_obs[f], w_max[f], 0.0, 0.0, 0.0, 0.0, 0.0);
+      frame = new_frame(cfg, 1'b1);
+      fill_depth_wide(frame, 505);
+      count = paired_blocks(frame, 6, 16, -2, 1, INIT_WIDE);
+      queue_depth(frame, 0, 0, 0);
+    end
+    run_scene(60000, "full range");
+    check_counters("full range");
+
+    // every port on two banks
+    for (int f = 0; f < 3; f++) begin
+      count = bank_frame(4 + f);
+      note($sformatf("bank conflicts on tile column %0d modulo 8: %0d blocks", 4 + f, count));
+    end
+    run_scene(40000, "bank conflicts");
+    check_counters("bank conflicts");
+
+    // the last voxel of each pipe updated alone
+    for (int l = 0; l < 4; l++) begin
+      count = tail_frame(l);
+      note($sformatf("last voxel alone in its rows: %0d blocks on lane %0d", count, l));
+      if (count < 3)
+        fail(S_BENCH, $sformatf("tail scene of lane %0d has %0d blocks", l, count));
+    end
+    run_scene(20000, "last voxel alone");
+    check_counters("last voxel alone");
+
+    // rows above 255 in a tall frame of window mode 1
+    note("rows 256 and above, window mode 1");
+    random_rate(5, 5, 80);
+    cfg = make_cfg(64, 640, 1'b1, 2.5, 500.0, 400.0, 65535.0, 300, 65535, 0.0, 0.0, 0.0, 0.0, 0.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth_wide(frame, 505);
+    count = grid_blocks(frame, -2, 1, -4, 19, 0, 0, 40, 0, INIT_WIDE);
+    queue_depth(frame, 0, 0, 0);
+    run_scene(40000, "tall frame");
+    check_counters("tall frame");
+  endtask
+
   // RUN
   task automatic finish_run();
     int ambiguous;
@@ -2673,6 +2926,7 @@ module tsdf_tb;
       "resets":   test_resets();
       "crossing": test_crossing();
       "axi":      test_axi();
+      "range":    test_range();
       default:    fail(S_BENCH, {"unknown test ", test_name});
     endcase
     wait_clk(20);

@@ -301,19 +301,21 @@ package tsdf_tb_pkg;
     return count;
   endfunction
 
-  // Voxels of a new block: the workload hash, or random values around the
-  // weight limits drawn from a generator of their own.
-  function automatic logic [511:0][31:0] block_voxels(logic [56:0] header, bit random, logic [15:0] w_max,
+  // Voxels of a new block: the workload hash, random values around the
+  // weight limits, or values over the whole range of both fields (wide),
+  // drawn from a generator of their own.
+  function automatic logic [511:0][31:0] block_voxels(logic [56:0] header, int init, logic [15:0] w_max,
                                                      logic [63:0] seed);
     /* verilator no_inline_task */
     logic [511:0][31:0] voxels;
     logic [63:0]        state;
     logic [15:0]        weight;
+    logic [15:0]        tsdf;
     state = seed | 64'd1;
     for (int n = 0; n < 512; n++) begin
-      if (!random) begin
+      if (init == 0) begin
         voxels[n] = hash_voxel(header, n % 8, (n / 8) % 8, n / 64);
-      end else begin
+      end else if (init == 1) begin
         state = rng_step(state);
         case (state[35:32] % 4'd10)
           4'd0, 4'd1: weight = 16'd0;
@@ -323,6 +325,21 @@ package tsdf_tb_pkg;
           default:    weight = {10'd0, state[45:40]};
         endcase
         voxels[n] = {weight, state[15:0]};
+      end else begin
+        state = rng_step(state);
+        case (state[35:32] % 4'd10)
+          4'd0:       weight = 16'd0;
+          4'd1:       weight = 16'hFFFF - {14'd0, state[41:40]};
+          4'd2:       weight = w_max + {{14{state[41]}}, state[41:40]};
+          4'd3:       weight = {15'd0, state[40]} + 16'd1;
+          default:    weight = state[63:48];
+        endcase
+        case (state[39:36] % 4'd8)
+          4'd0:       tsdf = 16'h7FFF - {15'd0, state[46]};
+          4'd1:       tsdf = 16'h8000 + {15'd0, state[46]};
+          default:    tsdf = state[15:0];
+        endcase
+        voxels[n] = {weight, tsdf};
       end
     end
     return voxels;
