@@ -11,13 +11,10 @@ The drain packing had just changed (one constant index per word slot), so the to
 placed again: 70,206 cells and +0.3 ps at SS, against 70,388 cells and +5.5 ps in run 9.
 The partitions were unchanged from run 8.
 
-.. code-block:: text
-
-   tsdf_lane: Verdict: EQUIVALENT (exit 0) ... eqcheck took 37 s
-   tsdf_depth: Verdict: EQUIVALENT (exit 0) ... eqcheck took 18 s
-   tsdf_top: Verdict: EQUIVALENT (exit 0) ... eqcheck took 9 s
-   equiv-fails: Verdict: NOT-EQUIVALENT (exit 1)
-   SIGNOFF PARTIAL tsdf_lane, tsdf_depth, tsdf_top (early: placement, sdc, constrained, exceptions)
+The equivalence check proved the placed netlist equal to the RTL at every level, in
+37 s (lane), 18 s (depth) and 9 s (top), and found the gate changed in the broken copy.
+The early sign-off gave SIGNOFF PARTIAL at every level, with placement, sdc, constrained
+and exceptions passing. The equivalence log lines are in ``tools/logs/``.
 
 The floorplan check passed every item at every level, and failed on the broken copy as
 it must (a top cell in the keep-out, a lane pin on M6). The early runs read the
