@@ -23,3 +23,8 @@ nothing to compare with; in the working tree it passes.
 
 Not checked in this run: clock trees, routing, hold with propagated clocks, the fast
 corner, flat timing across the levels and IR drop.
+
+The whole CI entry (``.ci/run``) then ran on a fresh clone of commit 0f6de10 with an
+empty home folder: model checks, lock, bench and mutants at every level, placement,
+the checks, the equivalence check and the early sign-off, in 16 min 34 s, exit 0. Its
+placed slacks equal run 11's.
