@@ -7,6 +7,7 @@
     "rtl/depth_cfg.sv",
     "rtl/depth_load.sv",
     "rtl/depth_match.sv",
+    "rtl/depth_pick.sv",
     "rtl/depth_req.sv",
     "rtl/depth_ret.sv",
     "rtl/depth_tile.sv",

@@ -8,7 +8,9 @@ module depth_ret
   input  logic [1:0][2:0]               presented_pixel,
   input  logic [1:0][SEQ_W-1:0]         presented_seq,
   input  logic [1:0]                    granted,
-  input  logic [BANKS-1:0][DBEAT_W-1:0] bank_data,
+  output logic [1:0][BANKS-1:0]         select_bank,
+  output logic [1:0][7:0]               select_pixel,
+  input  logic [1:0][DEPTH_W-1:0]       picked,
   output logic [1:0]                    rs_valid,
   output logic [1:0][SEQ_W-1:0]         rs_seq,
   output logic [1:0][DEPTH_W-1:0]       rs_data
@@ -72,19 +74,12 @@ module depth_ret
   end
 
   // RETURN SELECT
-  logic select;
+  // Each bank picks the pixel of its own word next to its output register,
+  // and the picks meet in two chains along the bank row.
+  assign select_bank  = select_bank_q;
+  assign select_pixel = select_pixel_q;
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      rs_data[j] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        for (int k = 0; k < 8; k++) begin
-          select     = select_bank_q[j][b] & select_pixel_q[j][k];
-          rs_data[j] = rs_data[j] | (bank_data[b][DEPTH_W*k +: DEPTH_W] & {DEPTH_W{select}});
-        end
-      end
-    end
-  end
+  assign rs_data = picked;
 
   assign rs_valid = select_valid_q;
   assign rs_seq   = select_seq_q;

@@ -231,6 +231,53 @@ module tsdf_depth
   end
 
   // RETURN PATHS
+  // The picks run in two chains along the bank row, from each end toward the
+  // ports at the centre, so that one set of return pixels crosses the row in
+  // place of every bank's word. The hierarchy of depth_pick is kept for that.
+  localparam int HALF = BANKS / 2;
+
+  logic [PORTS-1:0][1:0][BANKS-1:0]                select_bank;
+  logic [PORTS-1:0][1:0][7:0]                      select_pixel;
+  logic [BANKS-1:0][PORTS-1:0][1:0][DEPTH_W-1:0]   chain;
+  logic [PORTS-1:0][1:0][DEPTH_W-1:0]              picked;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pick
+    logic [PORTS-1:0][1:0]              bank_selected;
+    logic [PORTS-1:0][1:0][DEPTH_W-1:0] chain_in;
+
+    always_comb begin
+      for (int n = 0; n < PORTS; n++) begin
+        for (int j = 0; j < 2; j++) begin
+          bank_selected[n][j] = select_bank[n][j][b];
+        end
+      end
+    end
+
+    if (b == 0 || b == BANKS - 1) begin : g_end
+      assign chain_in = '0;
+    end else if (b < HALF) begin : g_west
+      assign chain_in = chain[b-1];
+    end else begin : g_east
+      assign chain_in = chain[b+1];
+    end
+
+    depth_pick u_pick (
+      .data      (bank_data[b]),
+      .selected  (bank_selected),
+      .pixel     (select_pixel),
+      .chain_in  (chain_in),
+      .chain_out (chain[b])
+    );
+  end
+
+  always_comb begin
+    for (int n = 0; n < PORTS; n++) begin
+      for (int j = 0; j < 2; j++) begin
+        picked[n][j] = chain[HALF-1][n][j] | chain[HALF][n][j];
+      end
+    end
+  end
+
   logic [PORTS-1:0][1:0]              ret_valid;
   logic [PORTS-1:0][1:0][SEQ_W-1:0]   ret_seq;
   logic [PORTS-1:0][1:0][DEPTH_W-1:0] ret_data;
@@ -243,7 +290,9 @@ module tsdf_depth
       .presented_pixel (presented_pixel[n]),
       .presented_seq   (presented_seq[n]),
       .granted         (granted[n]),
-      .bank_data       (bank_data),
+      .select_bank     (select_bank[n]),
+      .select_pixel    (select_pixel[n]),
+      .picked          (picked[n]),
       .rs_valid        (ret_valid[n]),
       .rs_seq          (ret_seq[n]),
       .rs_data         (ret_data[n])
