@@ -10,8 +10,11 @@ PARTITIONS := tsdf_lane tsdf_depth
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/scan.mk
+include tools/reset.mk
+include tools/flat.mk
 
-.PHONY: all place synth floorplan abstract early check check-fails clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
+.PHONY: all place synth floorplan abstract early final signoff check check-fails clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -69,6 +72,12 @@ BLACKBOXES_tsdf_top := tsdf_lane tsdf_depth
 FLOORPLAN_SCRIPTS := flow/common.mk flow/util.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/write_def.tcl $(PNR_HOOKS)
 PLACE_STEPS := do-place do-3_6_place_repair_timing
+CTS_SCRIPTS = flow/common.mk flow/pre_cts.tcl flow/post_cts.tcl $(wildcard flow/$(1)/*)
+GRT_SCRIPTS := flow/common.mk
+ROUTE_SCRIPTS := flow/common.mk
+FINAL_SCRIPTS := flow/common.mk flow/write_def.tcl
+ECO_HOLD_MARGIN := 5
+ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # FLOORPLAN OUTLINE
 # The die formula ties the lane's aspect to u_depth's area, so the outline of every level
@@ -136,6 +145,98 @@ $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.key
 	@cat $(BUILD)/$(1)/place.rpt
 	touch $$@
 
+# CLOCK TREE, ROUTING AND FINISH
+# From the clock tree on, the stock steps run with both corners (FLOW_PHASE=route) and
+# each keeps its database under build/LEVEL/.
+$(BUILD)/$(1)/cts.key: FORCE $(BUILD)/$(1)/place.done $(if $(filter tsdf_top,$(1)),$(BUILD)/tsdf_lane/abstract.done $(BUILD)/tsdf_depth/abstract.done)
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/place.key $(CTS_SCRIPTS) \
+	  $(if $(filter tsdf_top,$(1)),$(BUILD)/tsdf_lane/abstract.key $(BUILD)/tsdf_depth/abstract.key) -- $(NUM_CORES)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.key
+	@echo "== $(1): clock tree"
+	rm -f $(call RESULTS,$(1))/4_* $(call RESULTS,$(1))/5_* $(call RESULTS,$(1))/6_*
+	cp $(BUILD)/$(1)/place.odb $(call RESULTS,$(1))/3_place.odb
+	$(call ORFS,$(1)) FLOW_PHASE=route do-cts > $(BUILD)/$(1)/cts.log 2>&1 || { tail -40 $(BUILD)/$(1)/cts.log; exit 1; }
+	cp $(call RESULTS,$(1))/4_cts.odb $(BUILD)/$(1)/cts.odb
+	touch $$@
+
+$(BUILD)/$(1)/grt.key: FORCE $(BUILD)/$(1)/cts.done
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/cts.key $(GRT_SCRIPTS)
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.key
+	@echo "== $(1): global route"
+	rm -f $(call RESULTS,$(1))/5_* $(call RESULTS,$(1))/6_*
+	$(call ORFS,$(1)) FLOW_PHASE=route do-5_1_grt > $(BUILD)/$(1)/grt.log 2>&1 || { tail -40 $(BUILD)/$(1)/grt.log; exit 1; }
+	cp $(call RESULTS,$(1))/5_1_grt.odb $(BUILD)/$(1)/grt.odb
+	touch $$@
+
+$(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/grt.done
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/grt.key $(ROUTE_SCRIPTS)
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.key
+	@echo "== $(1): detailed route"
+	rm -f $(call RESULTS,$(1))/5_2_* $(call RESULTS,$(1))/5_3_* $(call RESULTS,$(1))/5_route* $(call RESULTS,$(1))/6_*
+	$(call ORFS,$(1)) FLOW_PHASE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/$(1)/route.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/route.log; exit 1; }
+	cp $(call RESULTS,$(1))/5_route.odb $(BUILD)/$(1)/route.odb
+	touch $$@
+
+# ECO
+# The last repairs run on the routed database, timed on extracted parasitics.
+$(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.done
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS)
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
+	@echo "== $(1): ECO"
+	rm -f $(BUILD)/$(1)/eco_drc.rpt
+	env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=$(PROJECT)/constraints/$(1).sdc SCAN_EN_FREE=1 \
+	  ECO_SLOW_LIBS="$(call corner_libs,SS) $(SESSION_LIBS_$(1))" \
+	  ECO_FAST_LIBS="$(call corner_libs,FF) $(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1)))" \
+	  DONT_USE_CELLS="$(DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_INPUT=$(BUILD)/$(1)/route.odb ECO_OUTPUT=$(BUILD)/$(1)/eco.odb ECO_DRC_REPORT=$(BUILD)/$(1)/eco_drc.rpt \
+	  $(PNR) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/$(1)/eco.log
+	if [ -f $(BUILD)/$(1)/eco_drc.rpt ]; then cp $(BUILD)/$(1)/eco_drc.rpt $(BUILD)/$(1)/drc.rpt; \
+	else cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/drc.rpt; fi
+	touch $$@
+
+$(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/eco.done
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/eco.key $(FINAL_SCRIPTS)
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.key
+	@echo "== $(1): finish and GDS"
+	rm -f $(call RESULTS,$(1))/6_*
+	cp $(BUILD)/$(1)/eco.odb $(call RESULTS,$(1))/5_route.odb
+	$(call ORFS,$(1)) FLOW_PHASE=route do-finish > $(BUILD)/$(1)/final.log 2>&1 || { tail -40 $(BUILD)/$(1)/final.log; exit 1; }
+	$(call ORFS,$(1)) FLOW_PHASE=route do-gds > $(BUILD)/$(1)/gds.log 2>&1 || { tail -40 $(BUILD)/$(1)/gds.log; exit 1; }
+	cp $(call RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(call RESULTS,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	$(call SESSION,$(1),$(BUILD)/$(1)/final.odb) DEF_FILE=$(BUILD)/$(1)/final.def $(PNR) flow/write_def.tcl > $(BUILD)/$(1)/final_def.log 2>&1
+	touch $$@
+
+# ROUTED REPORTS
+# The final database at the slow and the fast corner, on its extracted parasitics.
+$(BUILD)/$(1)/final_report.key: FORCE $(BUILD)/$(1)/final.done
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/final.key flow/report.tcl flow/session.tcl constraints/$(1).sdc \
+	  $(filter $(BUILD)/%,$(SESSION_LIBS_$(1)))
+
+$(BUILD)/$(1)/final_report.done: $(BUILD)/$(1)/final_report.key
+	$$(foreach corner,SS FF,$(call SESSION,$(1),$(BUILD)/$(1)/final.odb) SESSION_SPEF=$(BUILD)/$(1)/final.spef \
+	  SESSION_LIBS="$$(call corner_libs,$$(corner)) $$(if $$(filter FF,$$(corner)),$(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1))),$(SESSION_LIBS_$(1)))" \
+	  REPORT_FILE=$(BUILD)/$(1)/final_$$(corner).rpt PATHS_FILE=$(BUILD)/$(1)/final_$$(corner).paths \
+	  $(PNR) flow/report.tcl > $(BUILD)/$(1)/final_report_$$(corner).log 2>&1 &&) true
+	@echo "== $(1): routed, slow and fast corner"
+	@paste $(BUILD)/$(1)/final_SS.rpt $(BUILD)/$(1)/final_FF.rpt
+	touch $$@
+
+$(1)-cts: $(BUILD)/$(1)/cts.done
+$(1)-grt: $(BUILD)/$(1)/grt.done
+$(1)-route: $(BUILD)/$(1)/route.done
+$(1)-eco: $(BUILD)/$(1)/eco.done
+$(1)-final: $(BUILD)/$(1)/final_report.done
+
 $(1)-early: $(BUILD)/$(1)/report.done
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 endef
@@ -150,12 +251,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Each corner's Liberty is written in a session of its own, from the constraints without
 # the driving cell.
 define abstract_rules
-$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/place.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/place.key flow/abstract.tcl constraints/$(1).sdc
+$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/final.done
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/final.key flow/abstract.tcl flow/session.tcl constraints/$(1).sdc
 
 $(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/abstract.key
 	@echo "== $(1): abstract"
-	$$(foreach corner,slow fast typ,$(call SESSION,$(1),$(BUILD)/$(1)/place.odb) SDC_VIEW=abstract \
+	$$(foreach corner,slow fast typ,$(call SESSION,$(1),$(BUILD)/$(1)/final.odb) SDC_VIEW=abstract \
+	  SESSION_SPEF=$(BUILD)/$(1)/final.spef \
 	  ABSTRACT_CORNER=$$(corner) ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
 	  SESSION_LIBS="$$(call corner_libs,$$(CORNER_$$(corner))) $(SESSION_LIBS_$(1))" \
 	  $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$(corner).log 2>&1 &&) true
@@ -175,16 +277,26 @@ floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 abstract: $(foreach level,$(PARTITIONS),$(level)-abstract)
 early: $(foreach level,$(LEVELS),$(level)-early)
+final: $(foreach level,$(LEVELS),$(level)-final)
 
 # CHECKS
-check: place
-	python3 scripts/check_floorplan.py --build $(BUILD)
+# CHECK_STAGE names the layout that the checks read: place (place.def and place.rpt) or
+# final (final.def and the routed reports).
+CHECK_STAGE ?= final
+CHECK_LEVELS ?= $(LEVELS)
+CHECK_DONE := $(if $(filter place,$(CHECK_STAGE)),report.done,final.done)
+CHECK_FAULTY := $(BUILD)/checks/faulty
 
-# The check must fail on a layout with a cell in the keep-out and a lane pin on M6.
-check-fails: place
-	python3 scripts/break_def.py $(BUILD) $(BUILD)/flow/faulty
-	! python3 scripts/check_floorplan.py --build $(BUILD) --levels tsdf_lane tsdf_top \
-	  --def tsdf_top=$(BUILD)/flow/faulty/tsdf_top.def tsdf_lane=$(BUILD)/flow/faulty/tsdf_lane.def
+check: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_DONE))
+	python3 scripts/check_floorplan.py --build $(BUILD) --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS)
+
+# Each planted fault must fail the check: a cell in the top's keep-out and a lane pin on M6,
+# and after routing a net without wiring and a wire above the level's limit. At the final
+# stage the routed slack gate must also catch each of its faulty reports.
+check-fails: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_DONE))
+	python3 scripts/break_def.py $(BUILD) $(CHECK_FAULTY) --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS)
+	python3 scripts/check_floorplan.py --build $(BUILD) --stage $(CHECK_STAGE) --faults $(CHECK_FAULTY)/faults.json
+	$(if $(filter final,$(CHECK_STAGE)),python3 scripts/check_slack.py --cases $(CHECK_FAULTY)/slack/cases.json)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow
@@ -200,7 +312,7 @@ lock:
 bench:
 	mkdir -p $(BUILD)/signoff
 	pids=""; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.bench \
 	    > $(BUILD)/signoff/$$level.bench.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -208,16 +320,33 @@ bench:
 	exit $$status
 
 # SLACK
-# Negative placed slack passes only while signoff/pending lists it.
-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/report.done)
-	python3 scripts/check_slack.py --build $(BUILD)
+# Negative slack passes only while signoff/pending lists it. After routing, DRC markers
+# and unconstrained endpoints are held to the same list.
+slack: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(if $(filter place,$(CHECK_STAGE)),report.done,final_report.done))
+	python3 scripts/check_slack.py --build $(BUILD) --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS)
 
 # CI
-ci: test-model lock bench
-	$(MAKE) -j2 place NUM_CORES=$(NUM_CORES)
+# Every level at full size through detailed routing, ECO and GDS, then the project's own
+# checks on the routed layouts.
+ci: test-model lock bench reset-check reset-check-fails
+	$(MAKE) -j2 final NUM_CORES=$(NUM_CORES)
 	$(MAKE) check check-fails slack
-	$(MAKE) equiv equiv-fails NUM_CORES=$(NUM_CORES)
-	$(MAKE) -j3 early
+	$(MAKE) equiv equiv-fails EQUIV_STAGE=final NUM_CORES=$(NUM_CORES)
+	$(MAKE) scan-sim scan-sim-fails NUM_CORES=$(NUM_CORES)
+	$(MAKE) flat flat-fails NUM_CORES=$(NUM_CORES)
+
+# SIGN-OFF
+# The whole sign-off of each level, one at a time because a run takes most of the
+# machine's memory, after the layouts and the project's own checks. Each run's verdict is
+# printed, and the target fails on a FAIL or ERROR verdict of any level.
+signoff:
+	$(MAKE) -j2 final NUM_CORES=$(NUM_CORES)
+	$(MAKE) reset-check scan-sim flat NUM_CORES=$(NUM_CORES)
+	mkdir -p $(BUILD)/signoff
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/$$level.log; \
+	done; exit $$status
 
 # PICTURE
 # The README's picture of the top, drawn from its placed DEF without the supply straps.

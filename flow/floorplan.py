@@ -21,9 +21,8 @@ KEEPOUT_HALO = 2.0
 X_GRID = 0.432          # sites, M3 and M5 tracks
 ROW = 0.27
 Y_GRID = 2.16           # rows and M4 tracks, for the places of partitions
-TAP_ROW = 18.0          # channel that keeps a 14 um row between 2 um halos
-BACK_GAP = 4.0          # between the pinless edges of two SRAMs
-DEPTH_TARGET_HEIGHT = 105.0
+TAP_ROW = 18.036         # 334 sites: a 14 um row between 2 um halos
+BACK_GAP = 4.32         # between the pinless edges of two SRAMs
 DEPTH_LOGIC_BAND = 16.0 # below the SRAM row, for the request and return logic
 LANE_LOGIC_BAND = 30.0  # below the SRAM row of a lane
 CSR_MIN = 24.0          # north-west corner beside the AXI pins
@@ -61,20 +60,49 @@ def scan_twin(master):
 
 
 def cell_area(netlist, sizes):
-    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
-    area = 0.0
-    cells = 0
+    """Cells and area of the netlist's top, counting each kept module once for each instance."""
+    header = re.compile(r"^\s*module\s+(\\\S+|[\w$]+)")
+    pattern = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
+    modules = {}
+    order = []
+    module = None
     with open(netlist) as handle:
         for line in handle:
+            match = header.match(line)
+            if match:
+                module = match.group(1)
+                modules[module] = {"cells": 0, "area": 0.0, "children": []}
+                order.append(module)
+                continue
             match = pattern.match(line)
-            if not match or match.group(1) not in sizes:
+            if not match or module is None:
                 continue
             master = match.group(1)
-            if master.startswith("fakeram"):
+            if master in ("module", "input", "output", "inout", "wire", "assign", "endmodule"):
                 continue
-            area += sizes.get(scan_twin(master), sizes[master])
-            cells += 1
-    return cells, area
+            if master in sizes:
+                if master.startswith("fakeram"):
+                    continue
+                modules[module]["area"] += sizes.get(scan_twin(master), sizes[master])
+                modules[module]["cells"] += 1
+            else:
+                modules[module]["children"].append(master)
+
+    def total(name):
+        entry = modules[name]
+        cells, area = entry["cells"], entry["area"]
+        for child in entry["children"]:
+            if child in modules:
+                child_cells, child_area = total(child)
+                cells += child_cells
+                area += child_area
+        return cells, area
+
+    instanced = {child for entry in modules.values() for child in entry["children"]}
+    tops = [name for name in order if name not in instanced]
+    if len(tops) != 1:
+        sys.exit(f"{netlist}: {len(tops)} top modules")
+    return total(tops[0])
 
 
 def lane_width(lane_area, depth_height):
@@ -94,21 +122,19 @@ def lane_min_height():
 
 
 def solve(lane_area, depth_area):
-    depth_height = DEPTH_TARGET_HEIGHT
-    for _ in range(50):
-        width = lane_width(lane_area, depth_height)
-        height = lane_area / width
-        if height < lane_min_height():
-            height = lane_min_height()
-            die_height = 2 * height + 2 * CHANNEL + depth_height
-            width = (ASPECT * die_height - 2 * STRIP - HUB) / 2
-        die_width = 2 * (STRIP + width) + HUB
-        band = die_width - STRIP - CSR_MIN
-        depth_width = min(max(depth_area / depth_height, depth_min_width()), band)
-        wanted = max(depth_area / depth_width, DEPTH_RAM[1] + DEPTH_LOGIC_BAND)
-        if abs(wanted - depth_height) < 1e-3:
-            break
-        depth_height = wanted
+    # u_depth is as narrow as its SRAM row allows, so that its logic band is as tall as
+    # its area gives: every request and return crosses the row horizontally.
+    depth_width = depth_min_width()
+    depth_height = max(depth_area / depth_width, DEPTH_RAM[1] + DEPTH_LOGIC_BAND)
+    width = lane_width(lane_area, depth_height)
+    height = lane_area / width
+    if height < lane_min_height():
+        height = lane_min_height()
+        die_height = 2 * height + 2 * CHANNEL + depth_height
+        width = (ASPECT * die_height - 2 * STRIP - HUB) / 2
+    die_width = 2 * (STRIP + width) + HUB
+    if depth_width > die_width - STRIP - CSR_MIN:
+        sys.exit("u_depth does not fit beside u_csr")
     return width, height, depth_width, depth_height
 
 

@@ -32,6 +32,14 @@ set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
 
+# UNCONSTRAINED ENDPOINTS
+set checks [file rootname $::env(REPORT_FILE)].checks
+check_setup -verbose -unconstrained_endpoints > $checks
+set unconstrained 0
+set handle [open $checks]
+regexp {There (?:are|is) (\d+) unconstrained endpoint} [read $handle] -> unconstrained
+close $handle
+
 set handle [open $::env(REPORT_FILE) w]
 puts $handle [format "cells %d" $cells]
 puts $handle [format "cell_area_um2 %.1f" $cell_area]
@@ -42,6 +50,7 @@ puts $handle [format "slvt_pct %.2f" [expr {$cells ? 100.0 * $slvt / $cells : 0}
 puts $handle [format "setup_wns_ps %.1f" $wns]
 puts $handle [format "setup_tns_ps %.1f" $tns]
 puts $handle [format "hold_wns_ps %.1f" $hold]
+puts $handle [format "unconstrained_endpoints %d" $unconstrained]
 close $handle
 
 report_checks -path_delay max -group_path_count 20 -format end > $::env(PATHS_FILE)

@@ -1,9 +1,17 @@
-# A timing session on a saved database: libraries, database, constraints and placement
-# parasitics, for the flow's own reports and views.
+# A timing session on a saved database: libraries, database, constraints and
+# parasitics, for the flow's own reports and views. A routed database brings its
+# extracted parasitics, and its clocks are propagated.
 foreach lib $::env(SESSION_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SESSION_DB)
+if {[info exists ::env(SESSION_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SESSION_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SESSION_SPEF)]} {
+  read_spef $::env(SESSION_SPEF)
+} else {
+  estimate_parasitics -placement
+}

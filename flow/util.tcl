@@ -44,13 +44,17 @@ proc ::port_names {patterns} {
   return $names
 }
 
-# Places an instance with its lower left corner at x y (um) after orientation, and fixes it.
+# Places a macro with its lower left corner near x y (um) after orientation, and fixes
+# it. place_macro moves it onto the tracks of its pins' layers, which the router needs
+# to reach them.
 proc ::place_fixed {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [::dbu $x] [::dbu $y]
-  set box [$inst getBBox]
-  $inst setLocation [expr {2 * [::dbu $x] - [$box xMin]}] [expr {2 * [::dbu $y] - [$box yMin]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    utl::error FLW 922 "[$inst getName] lies outside the die at [::microns [$box xMin]] [::microns [$box yMin]]"
+  }
 }
 
 # PINS

@@ -7,5 +7,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # u_depth ends on M6, with its supply pins there.
 export MAX_ROUTING_LAYER = M6
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.45
 export SCAN_CHAINS = clk 4
+
+# ROUTING
+# The crossbar's requests and returns converge on the ports at the centre of the logic
+# band, and global routing still overflows there (run 16). The level is routed with that
+# overflow, so that it reaches a GDS, and the router's violations are listed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

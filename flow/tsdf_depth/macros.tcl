@@ -30,3 +30,4 @@ foreach inst $rams {
     set x [expr {$x + $ram_width + $back}]
   }
 }
+

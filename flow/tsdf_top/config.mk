@@ -17,3 +17,5 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 3 aclk 1
+export ADDITIONAL_GDS = $(PROJECT)/build/tsdf_lane/final.gds $(PROJECT)/build/tsdf_depth/final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/tsdf_top/final_report.tcl

@@ -1,0 +1,84 @@
+# Last repairs on the routed database, timed on extracted parasitics at both corners.
+# Only cells that the repair adds, resizes or moves lose their wires, and the router
+# then joins them again incrementally.
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc ::eco_slacks {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: setup %.1f ps, hold %.1f ps" $setup $hold]
+  list $setup $hold
+}
+
+lassign [::eco_slacks] setup hold
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$setup >= 0 && $hold >= $hold_margin} {
+  puts "eco: nothing to repair"
+} else {
+  # CELLS BEFORE
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # REPAIR
+  remove_fillers
+  global_route -start_incremental
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  check_placement
+
+  # WIRES OF CHANGED CELLS
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  set unrouted 0
+  foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    utl::error FLW 941 "eco: $unrouted nets left unrouted"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  lassign [::eco_slacks] setup hold
+}
+write_db $::env(ECO_OUTPUT)
