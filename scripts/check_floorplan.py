@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: check_floorplan.py [--build DIR] [--levels L..] [--def LEVEL=FILE..]"""
+"""usage: check_floorplan.py [--build DIR] [--stage place|final] [--levels L..] [--def LEVEL=FILE..] [--faults FILE]"""
 
 import argparse
 import json
@@ -11,9 +11,13 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 PLATFORM = pathlib.Path("/opt/orfs/flow/platforms/asap7")
 
 # TARGETS
+MACRO_GRID = 2.16        # rows and M4 tracks meet
 UTILIZATION = {"tsdf_lane": 0.64, "tsdf_depth": 0.60}
 OUTLINE_TOLERANCE = 0.01     # outline from the synthesized netlist, before placement
 PLACED_TOLERANCE = (0.01, 0.12)  # placed cells may grow by repair and buffering
+# The clock tree and the hold repair after routing add about 2 points (the lane went from
+# 64.7% placed to 66.6% routed), so the routed band is the placed one raised by 2 points.
+FINAL_TOLERANCE = (0.01, 0.14)
 MAX_LAYER = {"tsdf_lane": "M5", "tsdf_depth": "M6", "tsdf_top": "M7"}
 MAX_SUPPLY_LAYER = {"tsdf_lane": "M5", "tsdf_depth": "M6", "tsdf_top": "M9"}
 CHAINS = {"tsdf_lane": {"clk": 4}, "tsdf_depth": {"clk": 4}, "tsdf_top": {"clk": 3, "aclk": 1}}
@@ -29,11 +33,13 @@ EPSILON = 0.01
 class Report:
     def __init__(self):
         self.failed = 0
+        self.failures = {}
 
-    def item(self, ok, level, name, detail):
+    def item(self, ok, level, name, detail, culprits=()):
         print(f"{'pass' if ok else 'FAIL'}  {level:<11} {name:<24} {detail}")
         if not ok:
             self.failed += 1
+            self.failures[(level, name)] = set(culprits)
 
 
 def layer_number(name):
@@ -60,60 +66,222 @@ def lef_layers(path):
     return max((layer_number(layer) for layer in layers), default=0)
 
 
+def read_tech_vias(path):
+    """Routing layers that each via of the technology touches, and the names of its cut layers."""
+    vias, cuts = {}, set()
+    layer, via = None, None
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and via is None and len(words) == 2:
+            layer = words[1]
+        elif words[0] == "TYPE" and layer and words[1] == "CUT":
+            cuts.add(layer)
+        elif words[0] == "VIA" and len(words) >= 2:
+            via = words[1]
+            vias[via] = []
+        elif words[0] == "END" and via and len(words) == 2 and words[1] == via:
+            via = None
+        elif words[0] == "LAYER" and via:
+            vias[via].append(words[1])
+    return {name: [layer for layer in layers if layer not in cuts] for name, layers in vias.items()}, cuts
+
+
+PAREN = re.compile(r"\([^()]*\)")
+PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PROPERTY = re.compile(r"(?:^|\s)\+\s")
+ROUTE_KEYS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ROUTE_SKIP = ("RECT", "VIRTUAL", "TAPER", "N", "S", "E", "W", "FN", "FS", "FE", "FW")
+ROUTE_SKIP_NEXT = ("MASK", "STYLE", "TAPERRULE")
+SECTIONS = ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS")
+
+
 class Def:
-    def __init__(self, path):
-        text = pathlib.Path(path).read_text()
-        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        box = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-        self.die = [int(value) / self.units for value in box.groups()]
+    """A DEF read line by line, so that a routed level of a few hundred MB fits in memory and time."""
+
+    def __init__(self, path, vias=None, cuts=()):
+        self.units = None
+        self.die = None
         self.components = {}
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.uses = {}
+        self.routed = set()
+        self.wire_top = {}
         self.supply_layers = set()
-        self.sections(text)
+        self.vias = {name: max((layer_number(layer) for layer in layers), default=99) for name, layers in (vias or {}).items()}
+        self.cuts = set(cuts)
+        self.counts = {}
+        self.read(path)
 
-    def section(self, text, name):
-        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
-        return match.group(1) if match else ""
+    def read(self, path):
+        section, statement, declared, ended = None, [], {}, False
+        handlers = {"VIAS": self.via, "COMPONENTS": self.component, "PINS": self.pin, "BLOCKAGES": self.blockage}
+        self.net = None
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if section is None:
+                    words = line.split()
+                    if not words:
+                        continue
+                    if words[0] == "UNITS" and len(words) >= 4:
+                        self.units = float(words[3])
+                    elif words[0] == "DIEAREA":
+                        box = PAIR.findall(line)
+                        self.die = [int(value) / self.units for pair in box[:2] for value in pair]
+                    elif words[0] in SECTIONS:
+                        section = words[0]
+                        declared[section] = int(words[1])
+                        self.counts[section] = 0
+                    elif words[:2] == ["END", "DESIGN"]:
+                        ended = True
+                    continue
+                if line.startswith("END ") and line.split()[1] == section:
+                    if statement or self.net is not None:
+                        raise ValueError(f"{path}:{number}: {section} ends inside a statement")
+                    section = None
+                    continue
+                try:
+                    if section == "NETS":
+                        self.net_line(line)
+                    elif section == "SPECIALNETS":
+                        self.special_line(line)
+                    else:
+                        statement.append(line.strip())
+                        if statement[-1].endswith(";"):
+                            handlers[section](" ".join(statement))
+                            self.counts[section] += 1
+                            statement = []
+                except (IndexError, KeyError, ValueError) as error:
+                    raise ValueError(f"{path}:{number}: {error}: '{line.strip()[:80]}'") from None
+        if not ended or section is not None or self.units is None or self.die is None:
+            raise ValueError(f"{path}: cut short (no END DESIGN, or no UNITS or DIEAREA)")
+        for name in ("COMPONENTS", "PINS", "NETS"):
+            if self.counts.get(name) != declared.get(name):
+                raise ValueError(f"{path}: {self.counts.get(name)} {name} read, {declared.get(name)} declared")
 
-    def sections(self, text):
-        for entry in self.section(text, "COMPONENTS").split(";"):
-            match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
-                              entry, re.S)
-            if match:
-                name, master, _, x, y, orient = match.groups()
-                self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
-            elif re.search(r"-\s+\S+\s+\S+", entry):
-                name = re.search(r"-\s+(\S+)\s+(\S+)", entry)
-                self.components[name.group(1)] = (name.group(2), None, None, None)
-        for entry in self.section(text, "PINS").split(";\n"):
-            name = re.search(r"-\s+(\S+)", entry)
-            if not name:
-                continue
-            use = re.search(r"\+\s+USE\s+(\S+)", entry)
-            layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-            net = re.search(r"\+\s+NET\s+(\S+)", entry)
-            self.pins[name.group(1)] = {
-                "use": use.group(1) if use else "SIGNAL",
-                "layer": layer.group(1) if layer else None,
-                "at": (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None,
-                "shape": [int(value) / self.units for value in layer.groups()[1:]] if layer else None,
-                "net": net.group(1) if net else None,
-            }
-        for entry in self.section(text, "BLOCKAGES").split(";"):
-            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-            if not rect:
-                continue
+    # PLACEMENT
+    def via(self, entry):
+        name = entry.split()[1]
+        layers = re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", entry)
+        stack = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry)
+        if stack:
+            layers += stack.groups()
+        self.vias[name] = max((layer_number(layer) for layer in layers if layer not in self.cuts), default=99)
+
+    def component(self, entry):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
+        else:
+            name = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            self.components[name.group(1)] = (name.group(2), None, None, None)
+
+    def pin(self, entry):
+        name = re.search(r"-\s+(\S+)", entry)
+        use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        net = re.search(r"\+\s+NET\s+(\S+)", entry)
+        self.pins[name.group(1)] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "at": (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None,
+            "shape": [int(value) / self.units for value in layer.groups()[1:]] if layer else None,
+            "net": net.group(1) if net else None,
+        }
+
+    def blockage(self, entry):
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if rect:
             layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
             kind = layer.group(1) if layer else ("PLACEMENT" if "PLACEMENT" in entry else "?")
             self.blockages.append((kind, [int(value) / self.units for value in rect.groups()]))
-        for entry in self.section(text, "NETS").split(";\n"):
-            name = re.search(r"-\s+(\S+)", entry)
-            if name:
-                self.nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
-        self.supply_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", self.section(text, "SPECIALNETS")))
+
+    # WIRING
+    def special_line(self, line):
+        words = PAREN.sub(" ", line).split()
+        for index, word in enumerate(words[:-1]):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "RECT", "POLYGON"):
+                self.supply_layers.add(layer_number(words[index + 1]))
+        self.supply_layers.update(self.vias[word] for word in words if word in self.vias)
+        if line.lstrip().startswith("- "):
+            self.counts["SPECIALNETS"] += 1
+
+    def net_line(self, line):
+        text = line.replace(";", " ; ")
+        if self.net is None:
+            words = text.split(None, 2)
+            if not words:
+                return
+            if words[0] != "-":
+                raise ValueError("no net name")
+            self.net, self.mode = words[1], "pins"
+            self.nets[self.net] = []
+            self.uses[self.net] = "SIGNAL"
+            self.counts["NETS"] += 1
+            text = words[2] if len(words) > 2 else ""
+        if self.mode == "pins":
+            cut = PROPERTY.search(text)
+            head = text[:cut.start()] if cut else text
+            self.nets[self.net] += PAIR.findall(head)
+            if PAREN.sub(" ", head).split() not in ([], [";"]):
+                raise ValueError("unparsed pin list")
+            if not cut:
+                if head.split()[-1:] == [";"]:
+                    self.net = None
+                return
+            text = text[cut.start():]
+        words = PAREN.sub(" ", text).split()
+        index, count = 0, len(words)
+        while index < count:
+            word = words[index]
+            if word == ";":
+                self.net = None
+                if index + 1 < count:
+                    raise ValueError("text after the end of a net")
+                return
+            if word == "+":
+                key = words[index + 1]
+                index += 2
+                if key == "USE":
+                    self.uses[self.net] = words[index]
+                    index += 1
+                    self.mode = "other"
+                elif key in ROUTE_KEYS or key == "SHIELD":
+                    index += key == "SHIELD"
+                    self.mode = "route"
+                    self.routed.add(self.net)
+                    self.wire(layer_number(words[index]))
+                    index += 1
+                else:
+                    self.mode = "other"
+                continue
+            if self.mode == "route":
+                if word == "NEW":
+                    self.wire(layer_number(words[index + 1]))
+                    index += 2
+                    continue
+                if word in ROUTE_SKIP:
+                    index += 1
+                elif word in ROUTE_SKIP_NEXT:
+                    index += 2
+                elif word in self.vias:
+                    self.wire(self.vias[word])
+                    index += 1
+                else:
+                    raise ValueError(f"unknown via {word}")
+                continue
+            if self.mode != "other":
+                raise ValueError(f"unexpected '{word}'")
+            index += 1
+
+    def wire(self, layer):
+        if layer > self.wire_top.get(self.net, 0):
+            self.wire_top[self.net] = layer
 
 
 def unescape(name):
@@ -137,12 +305,29 @@ def check_layers(report, level, layout, config):
     value = setting.group(1) if setting else None
     report.item(value == MAX_LAYER[level], level, "max routing layer",
                 f"flow setting {value}, target {MAX_LAYER[level]}")
-    highest = max((layer_number(pin["layer"]) for pin in layout.pins.values() if pin["use"] == "SIGNAL"), default=99)
-    report.item(highest <= layer_number(MAX_LAYER[level]), level, "signal pin layers",
-                f"highest M{highest}, limit {MAX_LAYER[level]}")
-    supply = max((layer_number(layer) for layer in layout.supply_layers), default=0)
+    limit = layer_number(MAX_LAYER[level])
+    signal = {name: layer_number(pin["layer"]) for name, pin in layout.pins.items() if pin["use"] == "SIGNAL"}
+    highest = max(signal.values(), default=99)
+    report.item(highest <= limit, level, "signal pin layers", f"highest M{highest}, limit {MAX_LAYER[level]}",
+                [name for name, layer in signal.items() if layer > limit])
+    supply = max(layout.supply_layers, default=0)
     report.item(0 < supply <= layer_number(MAX_SUPPLY_LAYER[level]), level, "supply layers",
                 f"highest M{supply}, limit {MAX_SUPPLY_LAYER[level]}")
+
+
+def check_wiring(report, level, layout):
+    limit = layer_number(MAX_LAYER[level])
+    high = sorted(name for name, layer in layout.wire_top.items() if layer > limit)
+    highest = max(layout.wire_top.values(), default=0)
+    report.item(bool(layout.wire_top) and not high, level, "routed layers",
+                f"highest M{highest} on {len(layout.wire_top)} wired nets, limit {MAX_LAYER[level]}" +
+                (f", {len(high)} above: " + ", ".join(high[:4]) if high else ""), high)
+    wanted = [name for name, members in layout.nets.items()
+              if len(members) >= 2 and layout.uses[name] not in ("POWER", "GROUND")]
+    open_nets = sorted(name for name in wanted if name not in layout.routed)
+    report.item(bool(wanted) and not open_nets, level, "routed nets",
+                f"{len(wanted) - len(open_nets)} of {len(wanted)} nets of two or more pins routed" +
+                (": missing " + ", ".join(open_nets[:4]) if open_nets else ""), open_nets)
 
 
 def check_slvt(report, level, layout, sizes):
@@ -154,7 +339,7 @@ def check_slvt(report, level, layout, sizes):
                 f"{100 * share:.1f}% of {len(cells)} cells, limit {100 * SLVT_SHARE:.0f}%")
 
 
-def check_utilization(report, level, layout, sizes, plan):
+def check_utilization(report, level, layout, sizes, plan, tolerance):
     target = UTILIZATION[level]
     outline = plan[level]["utilization"]
     report.item(abs(outline - target) <= OUTLINE_TOLERANCE, level, "outline utilization",
@@ -168,7 +353,7 @@ def check_utilization(report, level, layout, sizes, plan):
         area += width * height
     die = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
     placed = area / die
-    low, high = PLACED_TOLERANCE
+    low, high = tolerance
     report.item(target - low <= placed <= target + high, level, "placed utilization",
                 f"{100 * placed:.1f}% with taps and repair, allowed {100 * (target - low):.0f} to {100 * (target + high):.0f}%")
 
@@ -224,8 +409,12 @@ def check_macros(report, level, layout, sizes, master, count, orients):
     found = [ORIENT.get(entry[3], entry[3]) for _, _, entry in rams]
     wanted = [orients[index % len(orients)] for index in range(len(rams))]
     report.item(found == wanted, level, "macro orientations", f"west to east {' '.join(found)}")
+    # The macro placer puts each SRAM on the 2.16 um grid where rows and M4 tracks meet, so
+    # its top edge may stand up to one grid step below the die's.
     tops = {round(component_box(entry, sizes)[3], 3) for _, _, entry in rams}
-    report.item(tops == {round(layout.die[3], 3)}, level, "macros on north edge", f"top edges {sorted(tops)}")
+    gaps = [layout.die[3] - top for top in tops]
+    report.item(len(tops) == 1 and all(0 <= gap < MACRO_GRID for gap in gaps), level, "macros on north edge",
+                f"top edges {sorted(tops)}, die {layout.die[3]:.3f}")
 
 
 def trace_chains(layout):
@@ -344,7 +533,7 @@ def check_top(report, layout, sizes, plan):
             inside_cells.append(name)
     report.item(not inside_cells, level, "keep-out cells",
                 f"{len(inside_cells)} cells in {box[0]:.2f},{box[1]:.2f} {box[2]:.2f},{box[3]:.2f}" +
-                (": " + ", ".join(inside_cells[:3]) if inside_cells else ""))
+                (": " + ", ".join(inside_cells[:3]) if inside_cells else ""), inside_cells)
     for kind in ("PLACEMENT",) + KEEPOUT_LAYERS:
         covered = any(found == kind and inside(rect, *box) for found, rect in layout.blockages)
         report.item(covered, level, f"keep-out blockage {kind}", "covers the 44 um box" if covered else "missing")
@@ -354,14 +543,31 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build")
     parser.add_argument("--levels", nargs="+", default=["tsdf_lane", "tsdf_depth", "tsdf_top"])
-    parser.add_argument("--def", dest="defs", nargs="*", default=[], help="LEVEL=FILE in place of the placed DEF")
+    parser.add_argument("--stage", choices=("place", "final"), default="place")
+    parser.add_argument("--def", dest="defs", nargs="*", default=[], help="LEVEL=FILE in place of the stage's DEF")
+    parser.add_argument("--faults", type=pathlib.Path, help="list of planted faults from break_def.py, each of which must fail")
     args = parser.parse_args()
     overrides = dict(item.split("=", 1) for item in args.defs)
+    faults = {}
+    if args.faults:
+        try:
+            planted = json.loads(args.faults.read_text())
+        except (OSError, ValueError) as error:
+            print(f"FAIL  all         planted faults           cannot read: {error}")
+            return 1
+        if planted.get("stage") != args.stage or not planted.get("levels"):
+            print(f"FAIL  all         planted faults           stage {planted.get('stage')} or no level, checking {args.stage}")
+            return 1
+        args.levels = list(planted["levels"])
+        overrides.update({level: entry["def"] for level, entry in planted["levels"].items()})
+        faults = {(level, check): name for level, entry in planted["levels"].items() for check, name in entry["faults"]}
+    tolerance = PLACED_TOLERANCE if args.stage == "place" else FINAL_TOLERANCE
     report = Report()
     lefs = [PLATFORM / "lef" / name for name in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                                                   "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef")]
     try:
         plan = json.loads((args.build / "flow" / "floorplan.json").read_text())
+        vias, cuts = read_tech_vias(PLATFORM / "lef" / "asap7_tech_1x_201209.lef")
     except (OSError, ValueError) as error:
         report.item(False, "all", "outline", f"cannot read: {error}")
         return 1
@@ -369,17 +575,19 @@ def main():
         try:
             abstracts = [args.build / part / "abstract" / f"{part}.lef" for part in ("tsdf_lane", "tsdf_depth")]
             sizes = read_lef_sizes(lefs + ([path for path in abstracts] if level == "tsdf_top" else []))
-            layout = Def(overrides.get(level, args.build / level / "place.def"))
+            layout = Def(overrides.get(level, args.build / level / f"{args.stage}.def"), vias, cuts)
             config = (ROOT / "flow" / level / "config.mk").read_text()
             check_placed(report, level, layout)
             check_layers(report, level, layout, config)
+            if args.stage == "final":
+                check_wiring(report, level, layout)
             check_slvt(report, level, layout, sizes)
             if level == "tsdf_lane":
-                check_utilization(report, level, layout, sizes, plan)
+                check_utilization(report, level, layout, sizes, plan, tolerance)
                 check_macros(report, level, layout, sizes, "fakeram_256x64", 4, ["MY", "R0"])
                 check_pins(report, level, layout, [([r".*"], "east", ["M4"], None)])
             elif level == "tsdf_depth":
-                check_utilization(report, level, layout, sizes, plan)
+                check_utilization(report, level, layout, sizes, plan, tolerance)
                 check_macros(report, level, layout, sizes, "fakeram_256x128", 16, ["MY", "R0"])
                 centre = (layout.die[2] - layout.die[0]) / 2
                 check_pins(report, level, layout, [
@@ -405,8 +613,16 @@ def main():
                                 f"highest M{highest}, limit {MAX_SUPPLY_LAYER[part]}")
             check_scan(report, level, layout, args.build)
         except (OSError, KeyError, ValueError, AttributeError) as error:
-            report.item(False, level, "readable inputs", f"cannot read: {error!r}")
+            report.item(False, level, "readable inputs", f"cannot read: {type(error).__name__}: {error}")
     print(f"{report.failed} failed")
+    if faults:
+        missed = 0
+        for (level, check), name in faults.items():
+            caught = name in report.failures.get((level, check), ())
+            print(f"{'caught' if caught else 'MISSED'}  {level:<11} {check:<24} {name}")
+            missed += not caught
+        print(f"{len(faults) - missed} of {len(faults)} planted faults caught")
+        return 1 if missed else 0
     return 1 if report.failed else 0
 
 
