@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan (rows R), again for four cases found by reading
-the plan (S1 to S4), and once more by a fresh reviewer after the frame,
-window and interface changes that followed (S5 to S23).
+the plan (S1 to S4), once more by a fresh reviewer after the frame,
+window and interface changes that followed (S5 to S23), and by another
+fresh reviewer after the first routed runs changed the depth partition's
+outline and return path (T1 to T8).
 Each row gives the failing case that was shown, its severity, the fix now
 in the plan or the interface specification, and the test or run that
 covers it. Test names are testbench runs (``+test=NAME``) or model checks.
@@ -287,3 +289,64 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - low
      - Unsigned, with ``TRUNC`` from 1 mm.
      - ``random`` runs
+   * - T1
+     - With the pixel picked in each bank, the return select registers at
+       the ports fan out to all 16 banks and the picks come back through
+       eight OR stages, so a bank at the row's end is about 2 x 221 um of
+       wire and 8 gates from ``rs_data``: -248 ps at global route (run 16).
+     - high
+     - Open. Registering a one-hot select in each bank during the SRAM
+       access cycle keeps the latency and takes about 384 broadcast nets
+       off the centre. Not made in this pass, so RTL freeze is not declared.
+     - routed reports of ``tsdf_depth``; flat timing
+   * - T2
+     - Global routing of ``u_depth`` still overflows after both changes,
+       with a peak of about 140% at the pin edge of the centre banks.
+     - high
+     - Open. The level routes with the overflow left by global routing and
+       its router violations are listed.
+     - ``tsdf_depth`` routed DRC count in ``make slack``
+   * - T3
+     - The narrower ``u_depth`` shrinks the bank channels (23.3 to 18.0 um),
+       where the picks sit, and the placement density was changed in the
+       same run, so the outline's own gain is not shown.
+     - medium
+     - The narrow outline and density 0.45 together took global routing
+       from 51% to 17% of the partition over capacity (runs 15 and 16); a
+       run of the new RTL on the 105 um outline at one density is still to
+       be made.
+     - runs 13 to 16
+   * - T4
+     - ``u_depth`` sits against the east strip, so its port window is about
+       65 um east of the hub's centre.
+     - low
+     - Open. Station-to-partition hops are judged by the top's timing and
+       the flat port skew.
+     - flat timing
+   * - T5
+     - The short paths from the centre banks' output registers to
+       ``rs_data`` need hold repair at the fast corner.
+     - low
+     - The flow repairs hold at both corners from the clock tree on, and the
+       ECO stage again on extracted parasitics.
+     - routed reports at FF
+   * - T6
+     - The plan still gave 105 um for ``h_depth`` and about 30 um for
+       ``u_csr``.
+     - low
+     - The plan's outline section gives the narrowest ``u_depth`` and the
+       derived sizes.
+     - floorplan check script
+   * - T7
+     - Utilization, aspect, channels and keep-out still meet the
+       requirements with the new outline (59.9%, 1.504, 11.34 um, keep-out
+       inside the hub with 2.2 um to spare each side).
+     - note
+     - none needed
+     - floorplan check script
+   * - T8
+     - The 128 pixel-select nets run the whole row and toggle on every read.
+     - note
+     - Static drop of ``u_depth`` is judged by sign-off against its 1.0%
+       share.
+     - sign-off ir of ``tsdf_depth``

@@ -191,13 +191,43 @@ Sizes follow from synthesis:
 
 With the estimates (0.15 um2 a cell) a lane is 19,620 um2 and ``u_depth``
 45,000 um2. ``u_depth`` and ``u_csr`` share the north band, with the east
-strip and a 12 um channel beside them, so ``w_depth <= W - 12 - 12 - w_csr``
-with ``w_csr`` about 30 um; ``h_depth`` is chosen to meet it, and it is at
-least 105 um (one macro row of 84 um plus its logic). With 105 um the two
-conditions give ``w_lane = 1.5 h_lane + 60.75`` and
-``w_lane x h_lane = 19,620``, so ``h_lane = 95.9`` um, ``w_lane = 204.6`` um
-and the die is 481.2 x 320.8 um. The outline is fixed at RTL freeze from
-these formulas with measured areas.
+strip and a 12 um channel beside them, so ``w_depth <= W - 12 - 12 - w_csr``.
+We first aimed ``u_depth`` at 105 um (one macro row of 84 um plus its
+logic), which gave a 481.2 x 320.8 um die with the estimates. The first
+routed runs overflowed the 21 um logic band at its centre, where every
+request and return crosses the macro row horizontally; over the macros
+only M6 runs that way, and M7 is vertical and above the partition's limit.
+``u_depth`` is therefore as narrow as its macro row allows (16 macros of
+16.72 um, seven 4.32 um gaps and eight 18.036 um channels, 442.4 um on the
+site grid),
+and ``h_depth = A_depth / w_depth`` gives the logic band all the height
+that the area allows. The lane then follows from the die formula.
+
+With the netlists of commit 9efe512 (``build/flow/floorplan.json``) the
+areas are 18,811.5 um2 of lane cells and 8,128.3 um2 of ``u_depth`` cells,
+which give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - utilization
+   * - ``tsdf_lane``
+     - 262.224 x 129.06
+     - 63.9%
+   * - ``u_depth``
+     - 442.368 x 115.56
+     - 59.9%
+   * - die
+     - 596.16 x 396.36 (W / H = 1.504, 236,294 um2)
+     - 
+   * - channels
+     - 11.34
+     - 
+
+The outline is fixed at RTL freeze from these formulas with the measured
+areas; freeze is not yet declared (see the design review, row T1).
 
 The keep-out is 40 x 40 um centred at ``(W/2, H/3)``, with a 2 um halo, so
 a 44 x 44 um blockage for cells and for M1 to M4. With the estimates its
@@ -376,7 +406,8 @@ would fall to about 490, under the locked 875.
      - 30,000 to 40,000
      - 49,854
      - 65,990
-     - return select, about 25,000 (16 paths x 128 sources x 16 bits)
+     - return select, about 25,000 (16 paths x 128 sources x 16 bits), now
+       picked in each bank (54,473 synthesized at commit 9efe512)
    * - top
      - 28,000
      - 52,620
@@ -388,7 +419,7 @@ context store and a 32-slot reorder buffer, and each multiplier is
 pipelined to 600 ps. The lane at about 110,000 synthesized cells is at the
 size that the sign-off command is known to fit on this machine in one
 level, so a whole sign-off run of the lane is a risk to watch. The
-outline follows the measured areas (``flow/README.rst``) and is not yet
+outline follows the measured areas (Floorplan above) and is not yet
 frozen.
 
 Verification and sign-off
