@@ -8,8 +8,9 @@ module depth_ret
   input  logic [1:0][2:0]               presented_pixel,
   input  logic [1:0][SEQ_W-1:0]         presented_seq,
   input  logic [1:0]                    granted,
-  output logic [1:0][BANKS-1:0]         select_bank,
-  output logic [1:0][7:0]               select_pixel,
+  output logic [1:0]                    access_valid,
+  output logic [1:0][3:0]               access_bank,
+  output logic [1:0][2:0]               access_pixel,
   input  logic [1:0][DEPTH_W-1:0]       picked,
   output logic [1:0]                    rs_valid,
   output logic [1:0][SEQ_W-1:0]         rs_seq,
@@ -50,12 +51,11 @@ module depth_ret
   end
 
   // OUTPUT REGISTER STAGE
-  // Bank and pixel are held one-hot, so no decode sits in front of the
-  // select on its way to the pins. An idle path selects nothing.
-  logic [1:0]              select_valid_q;
-  logic [1:0][BANKS-1:0]   select_bank_q;
-  logic [1:0][7:0]         select_pixel_q;
-  logic [1:0][SEQ_W-1:0]   select_seq_q;
+  // Each bank registers its own one-hot select from the access stage, beside
+  // its output register, so that the select does not cross the bank row on
+  // its way to the pick. An idle path selects nothing.
+  logic [1:0]            select_valid_q;
+  logic [1:0][SEQ_W-1:0] select_seq_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,21 +66,16 @@ module depth_ret
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      select_bank_q[j]  <= access_valid_q[j] ? (BANKS'(1) << access_bank_q[j]) : '0;
-      select_pixel_q[j] <= 8'(1) << access_pixel_q[j];
-    end
     select_seq_q <= access_seq_q;
   end
 
+  assign access_valid = access_valid_q;
+  assign access_bank  = access_bank_q;
+  assign access_pixel = access_pixel_q;
+
   // RETURN SELECT
-  // Each bank picks the pixel of its own word next to its output register,
-  // and the picks meet in two chains along the bank row.
-  assign select_bank  = select_bank_q;
-  assign select_pixel = select_pixel_q;
-
-  assign rs_data = picked;
-
+  // The picks meet in two chains along the bank row.
+  assign rs_data  = picked;
   assign rs_valid = select_valid_q;
   assign rs_seq   = select_seq_q;
 

@@ -236,19 +236,24 @@ module tsdf_depth
   // place of every bank's word. The hierarchy of depth_pick is kept for that.
   localparam int HALF = BANKS / 2;
 
-  logic [PORTS-1:0][1:0][BANKS-1:0]                select_bank;
-  logic [PORTS-1:0][1:0][7:0]                      select_pixel;
+  logic [PORTS-1:0][1:0]                           access_valid;
+  logic [PORTS-1:0][1:0][3:0]                      access_bank;
+  logic [PORTS-1:0][1:0][2:0]                      access_pixel;
   logic [BANKS-1:0][PORTS-1:0][1:0][DEPTH_W-1:0]   chain;
   logic [PORTS-1:0][1:0][DEPTH_W-1:0]              picked;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pick
-    logic [PORTS-1:0][1:0]              bank_selected;
+    logic [PORTS-1:0][1:0]              selected_q;
+    logic [PORTS-1:0][1:0][7:0]         pixel_q;
     logic [PORTS-1:0][1:0][DEPTH_W-1:0] chain_in;
 
-    always_comb begin
+    // SELECT REGISTERS
+    // Loaded with the bank's output register, from the access stage.
+    always_ff @(posedge clk) begin
       for (int n = 0; n < PORTS; n++) begin
         for (int j = 0; j < 2; j++) begin
-          bank_selected[n][j] = select_bank[n][j][b];
+          selected_q[n][j] <= access_valid[n][j] && access_bank[n][j] == 4'(b);
+          pixel_q[n][j]    <= 8'(1) << access_pixel[n][j];
         end
       end
     end
@@ -263,8 +268,8 @@ module tsdf_depth
 
     depth_pick u_pick (
       .data      (bank_data[b]),
-      .selected  (bank_selected),
-      .pixel     (select_pixel),
+      .selected  (selected_q),
+      .pixel     (pixel_q),
       .chain_in  (chain_in),
       .chain_out (chain[b])
     );
@@ -290,8 +295,9 @@ module tsdf_depth
       .presented_pixel (presented_pixel[n]),
       .presented_seq   (presented_seq[n]),
       .granted         (granted[n]),
-      .select_bank     (select_bank[n]),
-      .select_pixel    (select_pixel[n]),
+      .access_valid    (access_valid[n]),
+      .access_bank     (access_bank[n]),
+      .access_pixel    (access_pixel[n]),
       .picked          (picked[n]),
       .rs_valid        (ret_valid[n]),
       .rs_seq          (ret_seq[n]),
