@@ -41,7 +41,23 @@ if {$setup >= 0 && $hold >= $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
   repair_timing -setup -setup_margin 0
+
+  # LEGALIZING
+  # Cells that the repair left as they were are locked, so that only new and resized
+  # cells move and few nets need new wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   # WIRES OF CHANGED CELLS
