@@ -19,3 +19,8 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -no_init -exit -threads $(NUM_CORES)
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_REPAIR_TIMING_POST_PLACE_TCL=$(CURDIR)/tools/repair.tcl
 PNR_HOOKS = tools/repair.tcl
+
+# ECO
+# laypnr's repair otherwise moves cells along late paths, and every moved cell's nets are
+# routed again.
+ECO_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again
