@@ -37,10 +37,16 @@ if {$setup >= 0 && $hold >= $hold_margin} {
   # REPAIR
   remove_fillers
   global_route -start_incremental
+  # Setup is repaired only where it misses: a setup repair of the whole depth partition
+  # moved so many cells that the rerouted nets lost 103 ps (run 18). Fill and the final
+  # extraction then took up to 10 ps, so the repair aims past zero.
+  set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
   if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$options
   }
-  repair_timing -setup -setup_margin 0
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 10 {*}$options
+  }
 
   # LEGALIZING
   # Cells that the repair left as they were are locked, so that only new and resized

@@ -83,3 +83,8 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoi
     [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
 }
 close $handle
+
+# CONSTRAINTS AS READ
+if {[info exists ::env(SDC_OUT)]} {
+  write_sdc -no_timestamp $::env(SDC_OUT)
+}

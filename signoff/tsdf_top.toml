@@ -1,4 +1,4 @@
-include = "signoff/tsdf_top.limits.toml"
+include = ["signoff/tsdf_top.limits.toml", "signoff/tsdf_top.power.toml"]
 design = "designs/tsdf_top.json"
 related_clocks = [["clk", "aclk"]]
 
@@ -24,6 +24,11 @@ name = "tsdf_depth"
 lef = "build/tsdf_depth/abstract/tsdf_depth.lef"
 gds = "build/tsdf_depth/final.gds"
 lib = { slow = "build/tsdf_depth/abstract/tsdf_depth_slow.lib", typical = "build/tsdf_depth/abstract/tsdf_depth_typ.lib", fast = "build/tsdf_depth/abstract/tsdf_depth_fast.lib" }
+
+# The bump sources are generated with the floorplan and committed.
+[[rebuilt]]
+committed = "signoff/tsdf_top.power.toml"
+built = "build/tsdf_top/power.toml"
 
 [[mode]]
 name = "func"
