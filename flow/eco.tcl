@@ -1,5 +1,5 @@
 # Last repairs on the routed database, timed on extracted parasitics at both corners.
-# Only cells that the repair adds, resizes or moves lose their wires, and the router
+# Only the nets of cells that the repair adds or changes lose their wires, and the router
 # then joins them again incrementally.
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -23,84 +23,133 @@ proc ::eco_slacks {} {
   list $setup $hold
 }
 
+# Master, place and the net of each pin: the repair also moves registers from one clock
+# net to another, which changes no cell.
+proc ::cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+}
+
+proc ::signal_net {block name} {
+  set net [$block findNet $name]
+  expr {$name ne "" && $net ne "NULL" && ![$net isSpecial] ? $net : ""}
+}
+
 lassign [::eco_slacks] setup hold
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {$setup >= 0 && $hold >= $hold_margin} {
   puts "eco: nothing to repair"
-} else {
-  # CELLS BEFORE
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
 
-  # REPAIR
-  remove_fillers
-  global_route -start_incremental
-  # Setup is repaired only where it misses: a setup repair of the whole depth partition
-  # moved so many cells that the rerouted nets lost 103 ps (run 18). Fill and the final
-  # extraction then took up to 10 ps, so the repair aims past zero.
-  set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
-  if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin {*}$options
-  }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 10 {*}$options
-  }
+# CELLS BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [::cell_state $inst]
+}
 
-  # LEGALIZING
-  # Cells that the repair left as they were are locked, so that only new and resized
-  # cells move and few nets need new wires.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+# REPAIR
+# Setup is repaired only where it misses: a setup repair of the whole depth partition
+# moved so many cells that the rerouted nets lost 103 ps (run 18). Fill and the final
+# extraction then took up to 10 ps, so the repair aims past zero.
+remove_fillers
+global_route -start_incremental
+set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin {*}$options
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 10 {*}$options
+}
 
-  # WIRES OF CHANGED CELLS
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# LEGALIZING
+# Cells that the repair left as they were are locked, so that only new and resized cells
+# move and few nets need new wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES OF CHANGED CELLS
+# The nets of every new or changed cell, and the nets that a changed or removed cell left.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [::cell_state $inst]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    foreach old [lindex [dict get $before $name] 3] {
+      set net [::signal_net $block $old]
+      if {$net ne ""} {
+        dict set touched $old $net
       }
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach name [lindex $now 3] {
+    set net [::signal_net $block $name]
+    if {$net ne ""} {
+      dict set touched $name $net
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
-  set unrouted 0
-  foreach net [dict values $touched] {
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  if {$unrouted} {
-    utl::error FLW 941 "eco: $unrouted nets left unrouted"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  lassign [::eco_slacks] setup hold
 }
-write_db $::env(ECO_OUTPUT)
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach old [lindex [dict get $before $name] 3] {
+      set net [::signal_net $block $old]
+      if {$net ne ""} {
+        dict set touched $old $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  utl::error FLW 941 "eco: $unrouted nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# RESULT
+# A repair that does not mend hold, or that loses setup below what the routed database
+# had, is taken back: on u_depth, 31 hold buffers at the SRAMs' address pins came with
+# -168 ps of setup on the return chain (run 19).
+lassign [::eco_slacks] setup_after hold_after
+if {$hold_after <= $hold || $setup_after < min($setup, 0.0) - 1.0} {
+  puts [format "eco: taken back, the routed database stands (setup %.1f ps, hold %.1f ps)" $setup $hold]
+  file delete -force $::env(ECO_DRC_REPORT)
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+} else {
+  write_db $::env(ECO_OUTPUT)
+}

@@ -4,6 +4,15 @@
 # gate of its own, which the tree balances with the registers.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+
+# MEMORY HOLD
+# Hold at the SRAMs' pins read up to 57 ps worse once routed than the estimate after the
+# tree (u_depth, run 19), so the repairs up to routing keep that much more in hand there.
+# Sign-off's constraints are not changed.
+if {[info exists ::env(MEMORY_HOLD_UNCERTAINTY)]} {
+  set rams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+  set_clock_uncertainty -hold $::env(MEMORY_HOLD_UNCERTAINTY) [get_pins -of_objects $rams -filter "name == clk"]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

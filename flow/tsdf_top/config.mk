@@ -19,3 +19,4 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 3 aclk 1
 export ADDITIONAL_GDS = $(PROJECT)/build/tsdf_lane/final.gds $(PROJECT)/build/tsdf_depth/final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/tsdf_top/final_report.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/tsdf_top/post_cts.tcl

@@ -43,12 +43,17 @@ foreach row [$block getRows] {
 # TOP REGIONS
 # The stream port registers keep to their strips and u_csr to the north-west corner,
 # beside their pins. The rest of the top logic is free to use the hub and the channels.
+# A region is closed to every cell outside its group, clock buffers too, so each leaves
+# a 2.16 um column of rows on its inner side for the leaves of the clock tree. Without it
+# the strips' registers were clocked from the channels, with 432 ps of slew (run 18).
 lassign [::die_size] width height
 set strip [dict get $plan strip]
+set margin 2.16
+lassign [dict get $plan csr] cx1 cy1 cx2 cy2
 set regions [list \
-  west_strip [list 0 0 $strip $height] {u_bi_io u_bo_io} \
-  east_strip [list [expr {$width - $strip}] 0 $width $height] {u_di_io} \
-  csr_corner [dict get $plan csr] {u_csr}]
+  west_strip [list 0 0 [expr {$strip - $margin}] $height] {u_bi_io u_bo_io} \
+  east_strip [list [expr {$width - $strip + $margin}] 0 $width $height] {u_di_io} \
+  csr_corner [list $cx1 [expr {$cy1 + $margin}] [expr {$cx2 - $margin}] $cy2] {u_csr}]
 foreach {name area units} $regions {
   set members {}
   foreach inst [$block getInsts] {

@@ -12,6 +12,12 @@ dict for {name place} $places {
   if {$inst eq "NULL"} {
     utl::error FLW 941 "tsdf_top: no instance $name"
   }
+  # Each place is already on the grid where the partition's pins meet the top's tracks, so
+  # it is set exactly rather than by place_fixed, whose macro placer snaps it elsewhere.
   lassign $place x y orient
-  ::place_fixed $inst $x $y $orient
+  $inst setOrient $orient
+  $inst setLocation [::dbu $x] [::dbu $y]
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * [::dbu $x] - [$box xMin]}] [expr {2 * [::dbu $y] - [$box yMin]}]
+  $inst setPlacementStatus FIRM
 }
