@@ -380,10 +380,17 @@ $(BUILD)/tsdf_top/power.toml: $(BUILD)/tsdf_top/floorplan.done
 power-sources: $(BUILD)/tsdf_top/power.toml
 	cp $< signoff/tsdf_top.power.toml
 
-# PICTURE
-# The README's picture of the top, drawn from its placed DEF without the supply straps.
-picture: $(BUILD)/tsdf_top/report.done
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
-	  CELL_LEFS="$(CELL_LEFS) $(RAM_LEFS) $(BUILD)/tsdf_lane/abstract/tsdf_lane.lef $(BUILD)/tsdf_depth/abstract/tsdf_depth.lef" \
-	  PICTURE_DEF=$(BUILD)/tsdf_top/place.def PICTURE_FILE=$(PROJECT)/doc/layout.png PICTURE_RESOLUTION=0.6 \
-	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/picture.log 2>&1
+# PICTURES
+# Each level as routed, drawn from its final DEF without the supply straps, for the
+# README and the records.
+PICTURE_LEFS = $(CELL_LEFS) $(RAM_LEFS) $(BUILD)/tsdf_lane/abstract/tsdf_lane.lef $(BUILD)/tsdf_depth/abstract/tsdf_depth.lef
+PICTURE_RESOLUTION_tsdf_top = 0.6
+PICTURE_RESOLUTION_tsdf_lane = 0.3
+PICTURE_RESOLUTION_tsdf_depth = 0.4
+
+picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final_report.done)
+	mkdir -p $(BUILD)/flow
+	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/$(level)/final.def \
+	  PICTURE_FILE=$(PROJECT)/doc/layout_$(level).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(level)) \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/picture_$(level).log 2>&1 &&) true
