@@ -15,8 +15,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# The parasitics go through a SPEF, as in the final report and sign-off. Timed straight
+# from the extraction, u_depth read 85 ps better in setup and 58 ps worse in hold than
+# from its SPEF (run 20).
+define_process_corner -ext_model_index 0 X
+
 proc ::eco_slacks {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(ECO_OUTPUT)].spef
+  write_spef $spef
+  read_spef $spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "eco: setup %.1f ps, hold %.1f ps" $setup $hold]

@@ -7,7 +7,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # u_depth ends on M6, with its supply pins there.
 export MAX_ROUTING_LAYER = M6
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 4
 
 # ROUTING
