@@ -68,6 +68,9 @@ SYNTH_LIBS_tsdf_lane := $(call corner_libs,SS) $(RAM_LIBS)
 SYNTH_LIBS_tsdf_depth := $(call corner_libs,SS) $(RAM_LIBS)
 SYNTH_LIBS_tsdf_top := $(call corner_libs,SS) $(BUILD)/tsdf_lane/abstract/tsdf_lane_slow.lib $(BUILD)/tsdf_depth/abstract/tsdf_depth_slow.lib
 BLACKBOXES_tsdf_top := tsdf_lane tsdf_depth
+# The partitions' LEFs enter the top's database when its netlist is loaded, so they are
+# part of that stage's key.
+BLOCK_LEFS_tsdf_top := $(BUILD)/tsdf_lane/abstract/tsdf_lane.lef $(BUILD)/tsdf_depth/abstract/tsdf_depth.lef
 
 FLOORPLAN_SCRIPTS := flow/common.mk flow/util.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/write_def.tcl $(PNR_HOOKS)
@@ -97,7 +100,7 @@ $(1)-abstract: $(BUILD)/$(1)/abstract.done
 
 $(BUILD)/$(1)/synth.key: FORCE $(SOURCES) $(filter $(BUILD)/%,$(SYNTH_LIBS_$(1)))
 	@python3 scripts/stamp.py $$@ $(SOURCES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk \
-	  $(filter $(BUILD)/%,$(SYNTH_LIBS_$(1))) -- $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1)) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+	  $(filter $(BUILD)/%,$(SYNTH_LIBS_$(1))) $(BLOCK_LEFS_$(1)) -- $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1)) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.key
 	@echo "== $(1): synthesis"
@@ -110,7 +113,7 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.key
 	touch $$@
 
 $(BUILD)/$(1)/floorplan.key: FORCE $(BUILD)/$(1)/synth.done $(BUILD)/flow/floorplan.tcl $(if $(filter tsdf_top,$(1)),$(BUILD)/tsdf_lane/abstract.done $(BUILD)/tsdf_depth/abstract.done)
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/synth/netlist.v $(BUILD)/flow/floorplan.tcl \
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/synth/netlist.v $(BLOCK_LEFS_$(1)) $(BUILD)/flow/floorplan.tcl \
 	  $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(1)/*) constraints/$(1).sdc \
 	  $(if $(filter tsdf_top,$(1)),$(BUILD)/tsdf_lane/abstract.key $(BUILD)/tsdf_depth/abstract.key) -- $(DONT_USE) serial
 

@@ -20,3 +20,9 @@ export SCAN_CHAINS = clk 3 aclk 1
 export ADDITIONAL_GDS = $(PROJECT)/build/tsdf_lane/final.gds $(PROJECT)/build/tsdf_depth/final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/tsdf_top/final_report.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/tsdf_top/post_cts.tcl
+
+# ROUTING
+# Global routing overflows at the west ends of the channels beside the west strip
+# (run 23). The top is routed with that overflow, so that it reaches a GDS, and the
+# router's violations are listed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
