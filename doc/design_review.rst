@@ -295,10 +295,10 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        eight OR stages, so a bank at the row's end is about 2 x 221 um of
        wire and 8 gates from ``rs_data``: -248 ps at global route (run 16).
      - high
-     - Open. Registering a one-hot select in each bank during the SRAM
-       access cycle keeps the latency and takes about 384 broadcast nets
-       off the centre. Not made in this pass, so RTL freeze is not declared.
-     - routed reports of ``tsdf_depth``; flat timing
+     - Each bank registers its own one-hot select and pixel from the access
+       stage, a cycle before the output (commit 58f08fa); the latency is
+       unchanged. The return chain then left the worst paths (run 22).
+     - ``workload`` run (throughput 976); routed reports of ``tsdf_depth``
    * - T2
      - Global routing of ``u_depth`` still overflows after both changes,
        with a peak of about 140% at the pin edge of the centre banks.
@@ -312,9 +312,9 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        same run, so the outline's own gain is not shown.
      - medium
      - The narrow outline and density 0.45 together took global routing
-       from 51% to 17% of the partition over capacity (runs 15 and 16); a
-       run of the new RTL on the 105 um outline at one density is still to
-       be made.
+       from 51% to 17% of the partition over capacity (runs 15 and 16). At
+       density 0.60 the narrow outline routes with no overflow report
+       (run 22). A run of the new RTL on the 105 um outline was not made.
      - runs 13 to 16
    * - T4
      - ``u_depth`` sits against the east strip, so its port window is about

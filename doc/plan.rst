@@ -203,9 +203,8 @@ site grid),
 and ``h_depth = A_depth / w_depth`` gives the logic band all the height
 that the area allows. The lane then follows from the die formula.
 
-With the netlists of commit 9efe512 (``build/flow/floorplan.json``) the
-areas are 18,811.5 um2 of lane cells and 8,128.3 um2 of ``u_depth`` cells,
-which give:
+With the netlists of commit 58f08fa (``build/flow/floorplan.json``) the
+outline is:
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +213,22 @@ which give:
      - size (um)
      - utilization
    * - ``tsdf_lane``
-     - 262.224 x 129.06
-     - 63.9%
+     - 263.52 x 128.25
+     - 64.0%
    * - ``u_depth``
-     - 442.368 x 115.56
+     - 442.368 x 119.07
      - 59.9%
    * - die
-     - 596.16 x 396.36 (W / H = 1.504, 236,294 um2)
+     - 598.752 x 395.55 (W / H = 1.514, 236,836 um2)
      - 
    * - channels
-     - 11.34
+     - 9.99
      - 
 
-The outline is fixed at RTL freeze from these formulas with the measured
-areas; freeze is not yet declared (see the design review, row T1).
+RTL freeze is declared at commit 58f08fa, after the last two changes that
+the routed runs called for (design review, rows T1 to T3). The outline is
+fixed from these formulas with the frozen netlists' areas: 18,811.5 um2 of
+lane cells and 9,061.5 um2 of ``u_depth`` cells.
 
 The keep-out is 40 x 40 um centred at ``(W/2, H/3)``, with a 2 um halo, so
 a 44 x 44 um blockage for cells and for M1 to M4. With the estimates its

@@ -2,10 +2,14 @@ Runs
 ====
 
 Each row is a run of the flow that decided something, at full size, at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV, 22 ps setup uncertainty and ideal clocks. Slacks are in
-ps, from the flow's own report on the placed database (``build/LEVEL/place.rpt``). Runs
-stop at placement, so the columns for routing are empty. The partition's SRAMs have a
-typical view only, so every slack that crosses one is an estimate.
+(SS, 0.63 V, 100 C) with 5% OCV and 22 ps setup uncertainty. Slacks are in ps. Up to run
+11 they are the flow's own report on the placed database with ideal clocks
+(``build/LEVEL/place.rpt``); from run 12 on, on the routed database with its extracted
+parasitics and propagated clocks (``build/LEVEL/final_SS.rpt``), and hold is the fast
+corner's (``final_FF.rpt``). Overflow is the share of the level that global routing
+reports over what detailed routing can fill, DRC the router's markers after the last
+routing. The partitions' SRAMs have a typical view only, so every slack that crosses one
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +236,76 @@ typical view only, so every slack that crosses one is an estimate.
      -
      - 11,645.4
      - `Clean run of commit 0bc8edc <clean_run.rst>`_
+   * - 12
+     - tsdf_lane
+     - GDS
+     - -4.9
+     - -4.9
+     - 15.6 (SS)
+     - 0%
+     - 0
+     - 19,729.4
+     - `First routing <first_routing.rst>`_
+   * - 12
+     - tsdf_depth
+     - global route, failed
+     -
+     -
+     -
+     - 36%
+     -
+     -
+     - `First routing <first_routing.rst>`_
+   * - 16
+     - tsdf_depth
+     - detailed route, 8 violations
+     -
+     -
+     -
+     - 17%
+     - 8
+     -
+     - `First routing <first_routing.rst>`_
+   * - 17
+     - tsdf_depth
+     - ECO, stopped
+     - 21.7 (ECO's reading)
+     -
+     - -52.6 (ECO's reading)
+     - 17%
+     - 0
+     -
+     - `First routing <first_routing.rst>`_
+   * - 20
+     - tsdf_depth
+     - GDS
+     - -235.7
+     - -49,074.4
+     - -33.9
+     - 17%
+     - 0
+     -
+     - `Routed partitions <routed_partitions.rst>`_
+   * - 22
+     - tsdf_lane
+     - GDS
+     - -0.7
+     - -0.7
+     - 5.1
+     - 0%
+     - 0
+     - 19,626.1
+     - `Routed partitions <routed_partitions.rst>`_
+   * - 22
+     - tsdf_depth
+     - GDS
+     - -68.6
+     - -9,031.3
+     - 0.2
+     - none reported
+     - 0
+     - 10,882.7
+     - `Routed partitions <routed_partitions.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
