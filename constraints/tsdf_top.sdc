@@ -92,7 +92,12 @@ set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[23]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
-if {!$shift} {
+if {!$shift && $scan_en_free} {
+  # The flow keeps the hold checks of the scan ports, so that their first and last flops
+  # get hold repair for shift mode (-74 ps in flat timing when they were cut, run 27).
+  set_false_path -setup -from $scan_in
+  set_false_path -setup -to $scan_out
+} elseif {!$shift} {
   # In functional mode scan_en is 0, so scan_in reaches no register and scan_out carries nothing.
   set_false_path -from $scan_in
   # As above, scan_out is read only while scan_en is 1.
