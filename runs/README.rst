@@ -285,7 +285,7 @@ is an estimate.
      - 17%
      - 0
      -
-     - `Routed partitions <routed_partitions.rst>`_
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
    * - 22
      - tsdf_lane
      - GDS
@@ -295,7 +295,7 @@ is an estimate.
      - 0%
      - 0
      - 19,626.1
-     - `Routed partitions <routed_partitions.rst>`_
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
    * - 22
      - tsdf_depth
      - GDS
@@ -305,7 +305,47 @@ is an estimate.
      - none reported
      - 0
      - 10,882.7
-     - `Routed partitions <routed_partitions.rst>`_
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
+   * - 24
+     - tsdf_top
+     - global route, failed
+     -
+     -
+     -
+     - 9%
+     -
+     -
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
+   * - 25
+     - tsdf_top
+     - GDS
+     - -139.3
+     - -4,706.7
+     - 2.7
+     - 0%
+     - 0
+     - 13,257.2
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
+   * - 26
+     - tsdf_top
+     - ECO, stopped
+     -
+     -
+     -
+     - 2%
+     - 3,919
+     -
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
+   * - 28
+     - tsdf_top
+     - GDS
+     - -114.8
+     - -1,551.5
+     - 2.5
+     - 0%
+     - 0
+     - 13,097.0
+     - `Routed partitions and the first routed top <routed_partitions.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -316,3 +356,7 @@ run 9 with the output pins reordered, and was reverted.
 Run 11 is a fresh clone of commit 0bc8edc built from an empty ``build/`` with CI's
 commands, in 11 min 34 s for placement, the checks, the equivalence check and the early
 sign-off of every level.
+
+Runs 12 to 28 were made with six threads, each from the commit that its record names.
+Runs 22 and 28 are the state of commit 38d146b. Run 27 repeated run 25 exactly, which
+shows that the stages repeat with the thread count pinned.

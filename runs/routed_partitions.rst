@@ -79,9 +79,14 @@ Top
      - without regions the output port registers stood far from the west edge, 26 to
        34 repeaters from their pins
    * - 26
-     - see the run table
-     - only the port registers (617 west, 130 east, 42 north) are held to the strips
-       and the corner
+     - detailed route: 3,919 violations, with 195% at the hub
+     - only the port registers (617 west, 130 east, 42 north) were held to the strips
+       and the corner; the hub crowded, and the regions were taken out again
+   * - 27, 28
+     - GDS, setup -139.3 and -114.8 ps
+     - run 27 repeated run 25 exactly; in run 28 the constraints keep the scan ports'
+       hold in the flow, after flat timing found -74.2 ps of shift-mode hold at the top's
+       first scan flops
 
 aclk is balanced to clk by a chain of eight BUFx4 at its port: the top's clk registers
 wait for the partitions' insertion (about 390 ps), and before the chain aclk reached its

@@ -44,3 +44,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Synthesis rebuilds the top 21 bits of the observation product register, which only the
+# saturation compare reads, and the rtl check finds them unmatched. The equivalence check
+# proves the routed netlist equal to the RTL (make equiv).
+[[retimed]]
+registers = ["g_pipe*.u_pipe.u_update.u_mul_obs.p*"]
+reason = "synthesis rebuilds the product's top bits that only the saturation compare reads; the equivalence check proves the netlist"
