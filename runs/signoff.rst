@@ -27,23 +27,34 @@ compare reads and which synthesis rebuilds; the equivalence check proves the rou
 netlist equal to the RTL. They are listed under ``[[retimed]]`` since; the rtl check was
 not run again.
 
-Depth partition (run 22's layout), as far as the run had come
--------------------------------------------------------------
+Depth partition (run 22's layout)
+---------------------------------
 
 .. code-block:: text
 
    PASS  placement, size, grid, design, lvs, macros, equiv, crossings, rtl, bench,
-         routing, coverage, parasitics, electrical, corners, power, gatesim
+         routing, coverage, parasitics, electrical, corners, power, gatesim, clocks,
+         drc, mutants and the rest
    FAIL  structure    fail unread_input: 38 unread inputs not listed under [[allow]]
    FAIL  slack        fail setup/func/SS: -0.067012 ns, g_port[6].u_req.slot_valid_q[0]
                       to g_bank[11].u_bank.addr_q[1]; 244 of 23105 endpoints miss
                       fail output_setup/func/SS: -0.012087 ns, rs_seq[2]
    FAIL  ir           fail drop/VSS: 5.0186 % (at most 1), 35.1 mV at (222.507, 0)
+   ERROR record       runs/signoff.csv has no row for tsdf_depth
+   SIGNOFF FAIL tsdf_depth (not signed off): 24 passed; failed: structure, ir, slack, record
 
-Mutants, DRC, clocks and the remaining timing checks had not reported yet.
+Top (run 28's layout), as far as the run had come
+-------------------------------------------------
 
-Top (run 28's layout)
----------------------
+.. code-block:: text
 
-The whole run was started after the lane's and had not reported when this record was
-written; nothing of it is claimed here.
+   FAIL  structure    fail unread_input: 10 unread inputs: s_axi_araddr[0], s_axi_araddr[1],
+                      s_axi_arprot[0..2] and 5 more
+   FAIL  crossings    fail unlisted/func: 20 crossings with no [[crossing]] entry:
+                      scan_in[15] (asynchronous) to u_lane3.scan_in[3] (clk)
+   FAIL  slack        fail setup/func/SS: -0.035881 ns, bo_ready to u_bo_io.port_word[44]
+                      fail output_setup/func/SS: -0.051679 ns, port_word[283] to bo_user[27]
+                      fail min_period/func/SS: -0.068645 ns at u_depth/clk
+   PASS  constrained, sdc, coverage, gatesim and others reported so far
+
+The run had not ended when this record was written; its verdict is not claimed.
