@@ -76,6 +76,22 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data; with scan_en at 0 in functional mode each partition's first scan flop takes its functional input, which the partition's abstract does not show"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte offset within a 32-bit register; the register map decodes word addresses only"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register map grants every access alike, so the protection attributes are not used"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
