@@ -346,6 +346,26 @@ is an estimate.
      - 0
      - 13,097.0
      - `Routed partitions and the first routed top <routed_partitions.rst>`_
+   * - 29
+     - tsdf_depth
+     - GDS
+     - -82.9
+     - -13,081.7
+     - 7.4
+     - not read
+     - not read
+     - 11,207.1
+     - `Depth partition: repair effort and the first row under the pins <depth_closure.rst>`_
+   * - 30
+     - tsdf_depth
+     - GDS
+     - -89.5
+     - -11,929.8
+     - 1.6
+     - not read
+     - 0
+     - 11,081.0
+     - `Depth partition: repair effort and the first row under the pins <depth_closure.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -360,3 +380,5 @@ sign-off of every level.
 Runs 12 to 28 were made with six threads, each from the commit that its record names.
 Runs 22 and 28 are the state of commit 38d146b. Run 27 repeated run 25 exactly, which
 shows that the stages repeat with the thread count pinned.
+Runs 29 and 30 were built in a clone of commit 2557c43 with one change each, and were
+not taken into the flow.
