@@ -54,7 +54,7 @@ M5 straps, while the VDD rail at y = 0.27 um has all of them. Cells in that stre
 the first row draw their current along the rail alone.
 
 Run 30 keeps the first row free of cells from 108.6 to 297.8 um, in pieces between the
-row's taps (a hook after the power grid, ``edge_rows.tcl``, not committed). The first
+row's taps (a hook after the power grid, given at the end of this record). The first
 try blocked the taps too, and detailed placement stopped (DPL-0033).
 
 .. list-table::
@@ -84,7 +84,80 @@ try blocked the taps too, and detailed placement stopped (DPL-0033).
 
 The blockage takes 51 um2 of a row, yet placement, the tree and repair came out another
 way, and the worst path moved to ``g_bank[14].u_bank.ce_q`` (-86.7 ps) and bank 0's
-address registers. The ECO's repair lost (-94.9 ps) and was taken back. The IR drop of
-run 30 was not read by sign-off before this record was written, so the fix is not taken
-into the flow; it stays the next step for the VSS drop, with the timing read over more
-than one placement.
+address registers. The ECO's repair lost (-94.9 ps) and was taken back.
+
+``signoff run --only ir`` on run 30 passes both rails, against 5.02% on VSS in run 22::
+
+    drop/VDD  0.37714 % (at most 1), 2.64 mV at clkbuf_leaf_1_clk (366.714, 52.65)
+    drop/VSS  0.43314 % (at most 1), 3.03 mV at clkbuf_leaf_173_clk (186.678, 58.86)
+
+So the cause is confirmed. The hook is not yet in the flow, because its run was 21 ps
+worse on setup and the top has not been built on it; it should go in with the timing
+judged over more than one placement. The hook, run as ``POST_PDN_TCL`` of the depth
+partition, was:
+
+.. code-block:: tcl
+
+   source $::env(FLOW_DIR)/util.tcl
+
+   # FIRST ROW UNDER THE PINS
+   # The M5 pins on the south edge leave no room for the via stacks onto the first row's VSS
+   # rail, so cells in that row under the pins would draw their current along the rail alone
+   # (35 mV at the south edge, run 22). That row is kept free of cells along the pins' span,
+   # with one M5 strap pitch beside it.
+   set block [ord::get_db_block]
+   set die [$block getDieArea]
+   set west {}
+   set east {}
+   foreach bterm [$block getBTerms] {
+     if {[$bterm getSigType] in {POWER GROUND}} {
+       continue
+     }
+     set box [$bterm getBBox]
+     if {[$box yMin] != [$die yMin]} {
+       continue
+     }
+     if {$west eq {} || [$box xMin] < $west} {
+       set west [$box xMin]
+     }
+     if {$east eq {} || [$box xMax] > $east} {
+       set east [$box xMax]
+     }
+   }
+   if {$west eq {}} {
+     utl::error FLW 971 "no pin on the south edge"
+   }
+
+   set lowest {}
+   foreach row [$block getRows] {
+     set box [$row getBBox]
+     if {$lowest eq {} || [$box yMin] < [$lowest yMin]} {
+       set lowest $box
+     }
+   }
+   # The row's taps stay, so the blockage is laid in pieces between them.
+   set margin [::dbu 2.976]
+   set from [expr {$west - $margin}]
+   set to [expr {$east + $margin}]
+   set taps {}
+   foreach inst [$block getInsts] {
+     set box [$inst getBBox]
+     if {[$box yMin] == [$lowest yMin] && [$box xMax] > $from && [$box xMin] < $to} {
+       lappend taps [list [$box xMin] [$box xMax]]
+     }
+   }
+   set pieces 0
+   set start $from
+   foreach tap [lsort -integer -index 0 $taps] {
+     lassign $tap tap_west tap_east
+     if {$tap_west > $start} {
+       odb::dbBlockage_create $block $start [$lowest yMin] $tap_west [$lowest yMax]
+       incr pieces
+     }
+     set start [expr {max($start, $tap_east)}]
+   }
+   if {$to > $start} {
+     odb::dbBlockage_create $block $start [$lowest yMin] $to [$lowest yMax]
+     incr pieces
+   }
+   utl::info FLW 972 "First row kept free from [::microns $from] to [::microns $to] um in $pieces pieces"
