@@ -10,7 +10,6 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -25,10 +24,19 @@ proc ::eco_slacks {} {
   set spef [file rootname $::env(ECO_OUTPUT)].spef
   write_spef $spef
   read_spef $spef
+  # The constraints are read once, after the first parasitics, as in sign-off: port
+  # budgets count from the register at the mean clock arrival, chosen when they are read.
+  # Read before any parasitics, the top's budgets counted from a register 27 ps before the
+  # mean, and this repair added hold buffers at the depth stream's inputs (run 56).
+  if {![info exists ::eco_constrained]} {
+    read_sdc $::env(LEVEL_SDC)
+    set ::eco_constrained 1
+  }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco: setup %.1f ps, hold %.1f ps" $setup $hold]
-  list $setup $hold
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew limits missed" $setup $hold $slews]
+  list $setup $hold $slews
 }
 
 # Master, place and the net of each pin: the repair also moves registers from one clock
@@ -47,9 +55,9 @@ proc ::signal_net {block name} {
   expr {$name ne "" && $net ne "NULL" && ![$net isSpecial] ? $net : ""}
 }
 
-lassign [::eco_slacks] setup hold
+lassign [::eco_slacks] setup hold slews
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {$setup >= 0 && $hold >= $hold_margin} {
+if {$setup >= 0 && $hold >= $hold_margin && $slews == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
@@ -68,6 +76,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
+# Slews first, then hold and setup. Two nets from the top's hub along the channel between
+# the lanes, 270 um long, read 0.357 ns at their far ends against the 0.32 ns limit (run 56).
+if {$slews > 0} {
+  repair_design -slew_margin 10
+}
 if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}$options
 }
@@ -153,9 +166,12 @@ global_connect
 # A repair that does not mend hold, or that loses setup below what the routed database
 # had, is taken back: on u_depth, 31 hold buffers at the SRAMs' address pins came with
 # -168 ps of setup on the return chain (run 19).
-lassign [::eco_slacks] setup_after hold_after
-if {$hold_after <= $hold || $setup_after < min($setup, 0.0) - 1.0} {
-  puts [format "eco: taken back, the routed database stands (setup %.1f ps, hold %.1f ps)" $setup $hold]
+# A repair that leaves more slew limits missed is taken back too; hold that stood above
+# the margin may fall as far as the margin.
+lassign [::eco_slacks] setup_after hold_after slews_after
+set hold_lost [expr {$hold < $hold_margin ? $hold_after <= $hold : $hold_after < $hold_margin}]
+if {$hold_lost || $setup_after < min($setup, 0.0) - 1.0 || $slews_after > $slews} {
+  puts [format "eco: taken back, the routed database stands (setup %.1f ps, hold %.1f ps, %d slew limits missed)" $setup $hold $slews]
   file delete -force $::env(ECO_DRC_REPORT)
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 } else {

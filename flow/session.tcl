@@ -8,10 +8,13 @@ read_db $::env(SESSION_DB)
 if {[info exists ::env(SESSION_SPEF)]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SESSION_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SESSION_SPEF)]} {
   read_spef $::env(SESSION_SPEF)
 } else {
   estimate_parasitics -placement
 }
+# The constraints come after the parasitics, as in sign-off: port budgets count from the
+# register at the mean clock arrival, which is chosen when they are read. Read before the
+# parasitics, the top's budgets counted from a register 27 ps before the mean (run 56).
+read_sdc $::env(SESSION_SDC)
