@@ -633,6 +633,36 @@ is an estimate.
      - 0
      - 12,894.2
      - `Top grid within the layout rules <top_grid_rules.rst>`_
+   * - 57
+     - tsdf_depth
+     - GDS
+     - -42.5
+     - -4,169.0
+     - 5.7
+     - 4,127 tracks on 4,103 edges
+     - 0
+     - 11,187.1
+     - `Port budgets from the register that sign-off counts from <port_budget_reference.rst>`_
+   * - 57
+     - tsdf_top
+     - GDS
+     - -3.9
+     - -42.1
+     - 8.7
+     - 833 tracks on 780 edges
+     - 0
+     - 12,975.9
+     - `Port budgets from the register that sign-off counts from <port_budget_reference.rst>`_
+   * - 58
+     - tsdf_depth
+     - GDS
+     - -54.0
+     - -1,582.7
+     - 9.9
+     - not kept
+     - not kept
+     - 11,392.8
+     - `Port budgets from the register that sign-off counts from <port_budget_reference.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -662,3 +692,8 @@ commit 82e6ce3, with the changes that their record names; none of the four was t
 Runs 51 to 53 were built in clones of commit 552e3ee with the changes that their record
 names, and runs 54 to 56 on main; run 53 is the state of commit 4bc2029, whose own
 build on main repeats it exactly, and run 56 the state of commit 4d93cab. Run 52's overflow was overwritten by run 53 in the same clone.
+Runs 57 and 58 were built on main. From run 57 on, the flow's sessions read the
+constraints after the parasitics, so its routed reports count port budgets from another
+register than before (``port_budget_reference.rst``); run 57 is the state of the commit
+that makes that change. Run 58's overflow and DRC count were overwritten when run 57
+was built again.
