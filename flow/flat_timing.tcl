@@ -35,7 +35,62 @@ set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLAT_SDC)
+
+# PORT BUDGETS
+# The top's port budgets count from the register whose clock arrives nearest the mean
+# arrival. The top's own sign-off times the partitions as blocks, so that mean is over the
+# top's own registers. Flat, the partitions' registers would count as well: the lanes'
+# later registers moved the mean about 28 ps (run 57), and the top's port paths read up
+# to 31.6 ps of setup and 6.9 ps of hold worse than in the top's sign-off. The constraints
+# are read from a copy in which that register is chosen among the top's own: the mean of
+# each register's early and late arrival, the register nearest it, the first by name on a
+# tie, macros and clock gates left out.
+proc ::flat_top_mean {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set times {}
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $::partitions [lindex [split $name /] 0]]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {$gate} continue
+    dict set times $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict set pins $name $pin
+  }
+  if {![dict size $times]} {
+    error "flat_top_mean: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lmap {name time} $times {list [expr {abs($time - $mean)}] $name}]
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  puts [format "flat: %s port budgets count from %s (%.1f ps; mean of %d top registers %.1f ps)" \
+    $clock $chosen [dict get $times $chosen] [dict size $times] $mean]
+  list -clock $clock -reference_pin [dict get $pins $chosen]
+}
+
+set out $::env(FLAT_OUT)
+file mkdir $out
+set handle [open $::env(FLAT_SDC)]
+set text [read $handle]
+close $handle
+set calls [regsub -all {\[at_mean_arrival } $text {[::flat_top_mean } text]
+if {$calls == 0} {
+  error "the constraints name no at_mean_arrival: the port budgets' reference is unknown"
+}
+set handle [open $out/top.sdc w]
+puts -nonewline $handle $text
+close $handle
+read_sdc $out/top.sdc
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -45,8 +100,6 @@ if {$propagated} {
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
-set out $::env(FLAT_OUT)
-file mkdir $out
 set mode $::env(SIGNOFF_MODE)
 
 # SLACK
