@@ -1,6 +1,53 @@
 Sign-off runs
 =============
 
+Depth partition, third whole run (commit a70ea62, run 57's layout)
+-----------------------------------------------------------------
+
+``signoff run signoff/tsdf_depth.toml -j 4`` on run 57's u_depth, whose ECO reads the
+constraints after the parasitics. It took 61 minutes beside CI's build and flat timing.
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+         crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+         parasitics, clocks, electrical, sdc, constrained, exceptions, record
+   OPEN  slack        fail setup/func/SS: -0.029736 ns (at least 0), granted[4]$_DFF_P_/QN
+                      to g_bank[10].u_bank.ce_q$_DFF_P_/D; 102 of 23105 endpoints miss,
+                      by 0.9096 ns in all
+   PASS  ir           drop/VDD 0.40971 % (at most 1), drop/VSS 0.45229 %
+   PASS  drc          the deck ran on 108 of the die's 540 windows; 87518 markers lie in
+                      12 rules that stock blocks break too, and are not judged
+   figures: power_mw=168.34 setup_slack_ns=-0.029736 hold_slack_ns=0.007768
+   SIGNOFF OPEN tsdf_depth (not signed off): 27 passed; open: slack; not applicable:
+            frozen, antenna, rebuilt, levels, goals, faults
+
+The only open item is the setup miss listed in ``signoff/pending``
+(``tsdf_depth:slack:setup/func/SS``). This run's report is the one that the top's levels
+and power checks read.
+
+Top, slack and electrical on run 57 (commit a70ea62)
+----------------------------------------------------
+
+``--only slack,electrical`` on run 57's top, before the pending rows of run 56's setup
+and slew misses were removed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail pending/slew/func/SS: nothing fails under the pending row
+         tsdf_top:electrical:slew/func/SS: remove the row (and the same for TT, FF and shift)
+   FAIL  slack        41 of 43 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row
+         tsdf_top:slack:setup/func/SS: remove the row
+         fail min_period/func/SS: -0.036217 ns (at least 0), u_depth/clk; 5 of 5 endpoints
+         miss [open]
+   figures: period_ns=0.7407 setup_slack_ns=0.000768 hold_slack_ns=0.006417
+
+Setup (+0.8 ps) and hold (+6.4 ps) pass at every corner of both modes, and no slew, load
+or fanout limit is missed; run 56 read -16.3 ps and two slew pins. The rows were removed.
+u_depth's pulse width is its own worst path, which its timing view carries.
+
 Depth partition, second whole run (commit 552e3ee, run 39's layout)
 -------------------------------------------------------------------
 
