@@ -26,6 +26,45 @@ The only open item is the setup miss listed in ``signoff/pending``
 (``tsdf_depth:slack:setup/func/SS``). This run's report is the one that the top's levels
 and power checks read.
 
+Top, first whole run (commit a70ea62, run 57's layout)
+------------------------------------------------------
+
+``signoff run signoff/tsdf_top.toml -j 4 --record`` on run 57's top, with the
+partitions' whole runs in ``build/signoff`` (the lane's on run 22's layout, whose DEF run
+57 repeats, and u_depth's third run above). It took 3 h 26 min, with CI's build beside it
+for half an hour; drc took most of it.
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, placement, design, grid, equiv, crossings, rtl,
+         bench, parasitics, electrical, corners, macros, lvs, exceptions, constrained,
+         clocks, sdc, routing, coverage, power, gatesim, ir, mutants, goals
+   OPEN  slack        41 of 42 items passed
+         fail min_period/func/SS: -0.036217 ns (at least 0), u_depth/clk; 5 of 5 endpoints
+         miss, by 0.03918 ns in all [open]
+   PASS  ir           VDD at the 192 points of power.sources, 1.51 %; VSS at 154 points, 1.55 %
+   PASS  mutants      2 of 2 items passed; survivors 5 (rtl/voxel_order.sv:109), 24
+                      (rtl/depth_match.sv:23) and 102 (rtl/lane_ctrl.sv:345) are named
+   FAIL  drc          3 of 4 items passed, 12259 s
+         fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at
+         (155.19, 276.46) in tsdf_top; stock blocks have none
+         note: the deck ran on 480 of the die's 2400 windows; --seed draws others
+         note: 316698 markers lie in 16 rules that stock blocks break too, and are not judged
+   OPEN  levels       fail tsdf_depth: build/signoff/tsdf_depth/report.json says OPEN
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: power_mw=696.93 setup_slack_ns=0.000768 hold_slack_ns=0.006417
+            die_area_um2=2.3684e+05 cell_area_um2=12976 wire_length_um=1.0715e+06
+   SIGNOFF FAIL tsdf_top (not signed off): 27 passed; failed: drc; open: slack, levels;
+            not applicable: frozen, antenna, faults, record
+
+This is the top's first whole run that ended. Setup and hold pass at every corner of both
+modes; what stays open is u_depth's own setup miss, which its timing view carries as the
+pulse width at u_depth/clk, and levels, since u_depth is open. The one drc marker lies
+0.02 um below u_depth's south-west corner (u_depth's outline starts at y = 276.48), between
+two M3 shapes of the top that were not traced in this pass; it is listed in
+``signoff/pending`` since (``tsdf_top:drc:rule/M3.S.6``), and no run has read that row yet.
+The top's figures are the first in ``runs/signoff.csv``.
+
 Top, slack and electrical on run 57 (commit a70ea62)
 ----------------------------------------------------
 
