@@ -176,7 +176,11 @@ def main():
     depth_y = down(upper_y + lane_h + CHANNEL, Y_GRID)
     channel = min(upper_y - lane_h, depth_y - upper_y - lane_h)
     die_w = 2 * (strip + lane_w) + hub
-    die_h = depth_y + depth_h
+
+    # Snapping the places down takes a few microns out of the height. The die is brought
+    # back to 3:2 on the row grid, and the residue lies between u_depth and the north edge,
+    # where it is no channel between partitions.
+    die_h = max(round(die_w / ASPECT / ROW) * ROW, depth_y + depth_h)
 
     lanes = {
         "u_lane0": [strip, 0.0, "R0"],
@@ -201,6 +205,7 @@ def main():
         "tsdf_top": {
             "width": round(die_w, 3), "height": round(die_h, 3), "aspect": round(die_w / die_h, 4),
             "strip": round(strip, 3), "channel": round(channel, 3), "hub": round(hub, 3),
+            "north_band": round(die_h - depth_y - depth_h, 3),
             "lanes": {name: [round(x, 3), round(y, 3), orient] for name, (x, y, orient) in lanes.items()},
             "depth": [round(depth_x, 3), round(depth_y, 3), "R0"],
             "csr": [0.0, round(depth_y, 3), round(depth_x, 3), round(die_h, 3)],

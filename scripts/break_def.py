@@ -38,6 +38,8 @@ class Breaker:
                 words = line.split()
                 if words[:1] == ["UNITS"]:
                     self.units = int(words[3])
+                if words[:1] == ["DIEAREA"]:
+                    line = self.die(line)
                 if section is None and words and words[0] in ("COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 elif words[:2] == ["END", section]:
@@ -53,6 +55,18 @@ class Breaker:
                         net = []
                     continue
                 writer.write(line)
+
+    def die(self, line):
+        # The top's die goes back to the height of the outline before it was made 3:2
+        # (598.752 x 395.55 um, W/H = 1.514).
+        if self.level != "tsdf_top":
+            return line
+        numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+        if len(numbers) != 4:
+            return line
+        x1, y1, x2, y2 = numbers
+        self.plant("die aspect", "DIEAREA")
+        return f"DIEAREA ( {x1} {y1} ) ( {x2} {y1 + round(395.55 * self.units)} ) ;\n"
 
     def pin(self, line):
         # The lane's first signal pin goes from M4 to M6.
@@ -153,7 +167,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     plan = json.loads((args.build / "flow" / "floorplan.json").read_text())
 
-    wanted = {"tsdf_lane": ["signal pin layers"], "tsdf_depth": [], "tsdf_top": ["keep-out cells"]}
+    wanted = {"tsdf_lane": ["signal pin layers"], "tsdf_depth": [], "tsdf_top": ["keep-out cells", "die aspect"]}
     listing = {"stage": args.stage, "levels": {}}
     failed = False
     for level in args.levels:

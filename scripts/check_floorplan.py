@@ -23,6 +23,7 @@ MAX_SUPPLY_LAYER = {"tsdf_lane": "M5", "tsdf_depth": "M6", "tsdf_top": "M9"}
 CHAINS = {"tsdf_lane": {"clk": 4}, "tsdf_depth": {"clk": 4}, "tsdf_top": {"clk": 3, "aclk": 1}}
 SLVT_SHARE = 0.35
 CHANNEL = 12.0
+ASPECT_TOLERANCE = 0.002   # 3:2 within 0.2%
 KEEPOUT_SIDE = 44.0
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
@@ -519,7 +520,8 @@ def check_top(report, layout, sizes, plan):
     hub = boxes["u_lane2"][0] - boxes["u_lane0"][2]
     report.item(abs(hub - top["hub"]) < EPSILON and hub >= KEEPOUT_SIDE, level, "hub width", f"{hub:.3f} um")
     width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
-    report.item(abs(width / height - 1.5) <= 0.015, level, "die aspect", f"{width:.2f} x {height:.2f} um, {width / height:.4f}")
+    report.item(abs(width / height / 1.5 - 1) <= ASPECT_TOLERANCE, level, "die aspect",
+                f"{width:.3f} x {height:.3f} um, {width / height:.4f}", ["DIEAREA"])
 
     # KEEP-OUT
     centre = (width / 2, height / 3)
