@@ -80,6 +80,16 @@ GRT_SCRIPTS := flow/common.mk $(PNR_HOOKS)
 ROUTE_SCRIPTS := flow/common.mk
 FINAL_SCRIPTS := flow/common.mk flow/write_def.tcl
 ECO_HOLD_MARGIN := 5
+# The ECO's passes: setup and slew at SS, hold at FF, setup read again at SS.
+ECO_INPUT_setup := route.odb
+ECO_OUTPUT_setup := eco_setup.odb
+ECO_DRC_setup := eco_drc_setup.rpt
+ECO_INPUT_hold := eco_setup.odb
+ECO_OUTPUT_hold := eco_hold.odb
+ECO_DRC_hold := eco_drc_hold.rpt
+ECO_INPUT_check := eco_hold.odb
+ECO_OUTPUT_check := eco.odb
+ECO_DRC_check := eco_drc_hold.rpt
 ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # FLOORPLAN OUTLINE
@@ -191,16 +201,19 @@ $(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.done
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	@echo "== $(1): ECO"
-	rm -f $(BUILD)/$(1)/eco_drc.rpt
-	env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=$(PROJECT)/constraints/$(1).sdc SCAN_EN_FREE=1 \
-	  ECO_SLOW_LIBS="$(call corner_libs,SS) $(SESSION_LIBS_$(1))" \
-	  ECO_FAST_LIBS="$(call corner_libs,FF) $(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1)))" \
+	rm -f $(BUILD)/$(1)/eco_drc*.rpt $(BUILD)/$(1)/eco.log
+	$$(foreach pass,setup hold check,env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=$(PROJECT)/constraints/$(1).sdc \
+	  $$(if $$(filter hold,$$(pass)),SCAN_EN_FREE=1) ECO_PASS=$$(pass) \
+	  ECO_LIBS="$$(call corner_libs,SS) $(SESSION_LIBS_$(1))" \
+	  $$(if $$(filter hold,$$(pass)),ECO_FAST_LIBS="$$(call corner_libs,FF) $(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1)))") \
 	  DONT_USE_CELLS="$(DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
-	  ECO_INPUT=$(BUILD)/$(1)/route.odb ECO_OUTPUT=$(BUILD)/$(1)/eco.odb ECO_DRC_REPORT=$(BUILD)/$(1)/eco_drc.rpt \
-	  $(PNR) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }
+	  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_SETUP_FIGURE=$(BUILD)/$(1)/eco_setup.txt \
+	  ECO_INPUT=$(BUILD)/$(1)/$$(ECO_INPUT_$$(pass)) ECO_OUTPUT=$(BUILD)/$(1)/$$(ECO_OUTPUT_$$(pass)) \
+	  ECO_FALLBACK=$(BUILD)/$(1)/eco_setup.odb ECO_DRC_REPORT=$(BUILD)/$(1)/$$(ECO_DRC_$$(pass)) \
+	  $(PNR) flow/eco.tcl >> $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }; ) true
 	@grep "^eco:" $(BUILD)/$(1)/eco.log
-	if [ -f $(BUILD)/$(1)/eco_drc.rpt ]; then cp $(BUILD)/$(1)/eco_drc.rpt $(BUILD)/$(1)/drc.rpt; \
+	if [ -f $(BUILD)/$(1)/eco_drc_hold.rpt ]; then cp $(BUILD)/$(1)/eco_drc_hold.rpt $(BUILD)/$(1)/drc.rpt; \
+	elif [ -f $(BUILD)/$(1)/eco_drc_setup.rpt ]; then cp $(BUILD)/$(1)/eco_drc_setup.rpt $(BUILD)/$(1)/drc.rpt; \
 	else cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/drc.rpt; fi
 	touch $$@
 
@@ -361,17 +374,25 @@ ci: test-model lock bench reset-check reset-check-fails
 	$(MAKE) flat flat-fails NUM_CORES=$(NUM_CORES)
 
 # SIGN-OFF
-# The whole sign-off of each level, one at a time because a run takes most of the
-# machine's memory, after the layouts and the project's own checks. Each run's verdict is
-# printed, and the target fails on a FAIL or ERROR verdict of any level.
+# The whole sign-off of each level after the layouts and the project's own checks. The
+# partitions run side by side, then the top, whose levels check reads their verdicts.
+# The top's drc takes most of the time (3 h 26 min at 4 jobs on run 57), so the top gets
+# the jobs that the partitions had. Each run's verdict is printed, and the target fails
+# on a FAIL or ERROR verdict of any level.
+SIGNOFF_JOBS_tsdf_lane := 4
+SIGNOFF_JOBS_tsdf_depth := 4
+SIGNOFF_JOBS_tsdf_top := 8
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1
+
 signoff:
 	$(MAKE) -j2 final NUM_CORES=$(NUM_CORES)
 	$(MAKE) reset-check scan-sim flat NUM_CORES=$(NUM_CORES)
 	mkdir -p $(BUILD)/signoff
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
-	  tail -1 $(BUILD)/signoff/$$level.log; \
-	done; exit $$status
+	status=0; pids=""; \
+	$(foreach level,$(PARTITIONS),{ $(call signoff_level,$(level)); } & pids="$$pids $$!"; ) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(call signoff_level,tsdf_top) || status=1; \
+	for level in $(LEVELS); do tail -1 $(BUILD)/signoff/$$level.log; done; exit $$status
 
 # POWER SOURCES
 # The top's supply sources are the strap points under its bumps, which bumps.tcl writes

@@ -1,12 +1,29 @@
-# Last repairs on the routed database, timed on extracted parasitics at both corners.
-# Only the nets of cells that the repair adds or changes lose their wires, and the router
-# then joins them again incrementally.
-define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-  read_liberty -corner fast $lib
+# Last repairs on the routed database, timed on extracted parasitics: setup and slew at
+# the slow corner alone, as sign-off times them, then hold, then setup once more at the
+# slow corner alone. Port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so a session with both corners counts them from a
+# register that neither corner's sign-off picks (the top's depth stream inputs read 0.0 ps
+# in such a session and -3.9 ps at the slow corner alone, run 57). Only the nets of cells
+# that the repair adds or changes lose their wires, and the router then joins them again
+# incrementally.
+set pass $::env(ECO_PASS)
+if {[info exists ::env(ECO_FAST_LIBS)]} {
+  # The hold repair sees both corners, so that its buffers keep the slow corner's setup:
+  # at the fast corner alone it took u_depth's hold from -1.1 to +10.4 ps and lost 15 ps
+  # of setup (run 59). Its port budgets then count from a register between the two
+  # corners' choices, which the hold margin covers, and the fast corner's own report
+  # judges the result.
+  define_corners slow fast
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
@@ -24,10 +41,7 @@ proc ::eco_slacks {} {
   set spef [file rootname $::env(ECO_OUTPUT)].spef
   write_spef $spef
   read_spef $spef
-  # The constraints are read once, after the first parasitics, as in sign-off: port
-  # budgets count from the register at the mean clock arrival, chosen when they are read.
-  # Read before any parasitics, the top's budgets counted from a register 27 ps before the
-  # mean, and this repair added hold buffers at the depth stream's inputs (run 56).
+  # The constraints are read once, after the first parasitics, as in sign-off.
   if {![info exists ::eco_constrained]} {
     read_sdc $::env(LEVEL_SDC)
     set ::eco_constrained 1
@@ -35,8 +49,49 @@ proc ::eco_slacks {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [sta::max_slew_violation_count]
-  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew limits missed" $setup $hold $slews]
+  puts [format "eco: %s pass, setup %.1f ps, hold %.1f ps, %d slew limits missed" $::pass $setup $hold $slews]
   list $setup $hold $slews
+}
+
+# The router's report of a pass stands only while the pass's own wiring does.
+proc ::eco_keep {path {drop_report 1}} {
+  if {$drop_report} {
+    file delete -force $::env(ECO_DRC_REPORT)
+  }
+  file copy -force $path $::env(ECO_OUTPUT)
+}
+
+lassign [::eco_slacks] setup hold slews
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# CHECK
+# After the hold repair, setup is read again at the slow corner. Hold buffers that cost
+# more than 1 ps of setup below what the setup pass left are taken back.
+if {$pass eq "check"} {
+  set handle [open $::env(ECO_SETUP_FIGURE)]
+  set before [string trim [read $handle]]
+  close $handle
+  if {$setup < min($before, 0.0) - 1.0} {
+    puts [format "eco: hold repair taken back, it cost setup (%.1f ps against %.1f ps)" $setup $before]
+    ::eco_keep $::env(ECO_FALLBACK)
+  } else {
+    ::eco_keep $::env(ECO_INPUT) 0
+  }
+  exit
+}
+
+if {$pass eq "setup"} {
+  set handle [open $::env(ECO_SETUP_FIGURE) w]
+  puts $handle $setup
+  close $handle
+  set needed [expr {$setup < 0 || $slews > 0}]
+} else {
+  set needed [expr {$hold < $hold_margin}]
+}
+if {!$needed} {
+  puts "eco: $pass pass, nothing to repair"
+  ::eco_keep $::env(ECO_INPUT)
+  exit
 }
 
 # Master, place and the net of each pin: the repair also moves registers from one clock
@@ -76,16 +131,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
-# Slews first, then hold and setup. Two nets from the top's hub along the channel between
-# the lanes, 270 um long, read 0.357 ns at their far ends against the 0.32 ns limit (run 56).
-if {$slews > 0} {
-  repair_design -slew_margin 10
-}
-if {$hold < $hold_margin} {
+if {$pass eq "setup"} {
+  # Two nets from the top's hub along the channel between the lanes, 270 um long, read
+  # 0.357 ns at their far ends against the 0.32 ns limit (run 56).
+  if {$slews > 0} {
+    repair_design -slew_margin 10
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 10 {*}$options
+  }
+} else {
   repair_timing -hold -hold_margin $hold_margin {*}$options
-}
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 10 {*}$options
 }
 
 # LEGALIZING
@@ -163,17 +219,25 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # RESULT
-# A repair that does not mend hold, or that loses setup below what the routed database
-# had, is taken back: on u_depth, 31 hold buffers at the SRAMs' address pins came with
-# -168 ps of setup on the return chain (run 19).
-# A repair that leaves more slew limits missed is taken back too; hold that stood above
-# the margin may fall as far as the margin.
+# A repair that does not mend what it was run for, or that loses setup below what the
+# routed database had, is taken back: on u_depth, 31 hold buffers at the SRAMs' address
+# pins came with -168 ps of setup on the return chain (run 19). A repair that leaves more
+# slew limits missed is taken back too; hold that stood above the margin may fall as far
+# as the margin.
 lassign [::eco_slacks] setup_after hold_after slews_after
-set hold_lost [expr {$hold < $hold_margin ? $hold_after <= $hold : $hold_after < $hold_margin}]
-if {$hold_lost || $setup_after < min($setup, 0.0) - 1.0 || $slews_after > $slews} {
-  puts [format "eco: taken back, the routed database stands (setup %.1f ps, hold %.1f ps, %d slew limits missed)" $setup $hold $slews]
-  file delete -force $::env(ECO_DRC_REPORT)
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+if {$pass eq "setup"} {
+  set lost [expr {$setup_after < min($setup, 0.0) - 1.0 || $slews_after > $slews}]
+} else {
+  set lost [expr {$hold_after <= $hold}]
+}
+if {$lost} {
+  puts [format "eco: %s pass taken back, the routed database stands (setup %.1f ps, hold %.1f ps, %d slew limits missed)" $pass $setup $hold $slews]
+  ::eco_keep $::env(ECO_INPUT)
 } else {
   write_db $::env(ECO_OUTPUT)
+  if {$pass eq "setup"} {
+    set handle [open $::env(ECO_SETUP_FIGURE) w]
+    puts $handle $setup_after
+    close $handle
+  }
 }

@@ -1,8 +1,10 @@
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which the constraints can
-# give only now, so they are read again before the repair. Each SRAM sits behind a clock
-# gate of its own, which the tree balances with the registers.
+# give only now, so they are read again before the repair, after the parasitics as in
+# sign-off. Each SRAM sits behind a clock gate of its own, which the tree balances with
+# the registers.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(LEVEL_SDC)
 
 # MEMORY HOLD
@@ -13,7 +15,6 @@ if {[info exists ::env(MEMORY_HOLD_UNCERTAINTY)]} {
   set rams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
   set_clock_uncertainty -hold $::env(MEMORY_HOLD_UNCERTAINTY) [get_pins -of_objects $rams -filter "name == clk"]
 }
-estimate_parasitics -placement
 # The repair takes the same settings as after placement.
 if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
   source $::env(REPAIR_SETTINGS_TCL)
