@@ -246,7 +246,8 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - medium
      - The top keeps 60 ps of its 481.5 ps for skew between port
        registers; hold closes against 0 ps.
-     - flat timing script, not yet written
+     - flat timing across both levels (``make flat``): port skew 57.7 ps at
+       SS and 34.4 ps at FF, limit 120 ps (run 57)
    * - S17
      - A clear held for two ``clk`` cycles could erase an error raised in
        the second.
