@@ -14,7 +14,7 @@ include tools/scan.mk
 include tools/reset.mk
 include tools/flat.mk
 
-.PHONY: all place synth floorplan abstract early final signoff power-sources handoff check check-fails clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
+.PHONY: all place synth floorplan abstract early final signoff power-sources handoff check check-fails floorplan-record clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -335,6 +335,13 @@ check-fails: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_DONE))
 	python3 scripts/break_def.py $(BUILD) $(CHECK_FAULTY) --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS)
 	python3 scripts/check_floorplan.py --build $(BUILD) --stage $(CHECK_STAGE) --faults $(CHECK_FAULTY)/faults.json
 	$(if $(filter final,$(CHECK_STAGE)),python3 scripts/check_slack.py --cases $(CHECK_FAULTY)/slack/cases.json)
+
+# FLOORPLAN RECORD
+# The tables of doc/floorplan.rst, measured on the final DEFs that the build holds. It
+# starts no stage, and FLOORPLAN_RUN names the run that built them.
+FLOORPLAN_RUN ?=
+floorplan-record:
+	python3 scripts/floorplan_record.py --build $(BUILD) --label "$(FLOORPLAN_RUN)"
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow
