@@ -1,0 +1,252 @@
+Chip integration
+================
+
+``tsdf_top`` goes into the SoC as a hard block. The SoC supplies two related clocks,
+two asynchronous resets, the source of the block and depth streams, the sink of the
+output stream, an AXI4-Lite master and the supplies through the block's bumps. A
+keep-out in the block is left for a thermal monitor, which is not part of ``tsdf_top``.
+The ports, registers and stream formats
+are given in Cichlid-TSDF interface, and the outline, pin places and bump places in
+Floorplan. This note gives what the SoC must provide and what it may assume. Every
+figure is from run 57 unless another run is named.
+
+Clocks
+------
+
+- ``clk`` is the core clock, 740.7 ps (1.35 GHz). ``aclk`` is ``clk`` divided by two in
+  the SoC, 1481.4 ps, delivered on its own port with its rising edges aligned with those
+  of ``clk``.
+- The two clocks are related, and every crossing between them is a timed path. The
+  constraints define both at their ports with rising edges at 0 and the same uncertainty
+  (22 ps for setup, 8 ps for hold), so skew between the two pins is budgeted nowhere
+  else.
+- Both pins are on M5 at the south end of the hub. Inside the block, a chain of buffers
+  at the ``aclk`` port brings the two clocks to the crossing registers within one buffer
+  of each other.
+- In shift mode (``scan_en`` at 1) both clocks run at 5 ns. Chains 0 to 22 shift on
+  ``clk`` and chain 23 (``scan_in[23]`` to ``scan_out[23]``) on ``aclk``.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are active
+low and asynchronous at the pins, and each passes a two-flop synchronizer in its own
+domain, so the SoC can assert and release them without regard to either clock. Each must
+stay low for at least 32 ``clk`` cycles (``rst_n``) or 16 ``aclk`` cycles (``aresetn``)
+while both clocks run, and either can be asserted alone. After ``rst_n`` the active
+configuration is invalid and ``bi_ready`` and ``di_ready`` stay low until software sets
+``CTRL.COMMIT`` again (Cichlid-TSDF interface, sections Resets and Configuration and
+frames).
+
+Stream sources
+--------------
+
+The design checks none of these rules, so the SoC's block source must keep them
+(Cichlid-TSDF interface, section Block input stream):
+
+- ``bi_ready[k]`` is a registered permission for the next cycle. The source presents a
+  beat for lane ``k`` only in a cycle that follows one with ``bi_ready[k]`` high, and that
+  beat always transfers. A source that holds a beat until it sees ready does not fit this
+  port.
+- A header with ``frame_start`` transfers after every header of the previous frame and
+  before any other header of its own frame, whatever lanes they go to. The source must
+  wait for the lane of a frame-start block rather than pass it.
+- The first block after a ``clk`` reset has ``frame_start`` set, and every lane starts
+  again at the first beat of a block. The sink discards an output block cut short by
+  ``rst_n``.
+- Within a frame, headers come with ``v_lo`` non-decreasing. Other orders are legal and
+  cost stalls or error-flagged blocks.
+- The depth stream carries exactly the depth frames that the block stream integrates, in
+  the same order.
+
+The output stream (``bo_*``) and the depth stream (``di_*``) are plain valid/ready.
+
+Port timing
+-----------
+
+The block's constraints assume the following at its ports. The delay is the SoC's share
+of the period, from its launching edge to the pin for inputs and from the pin to its
+capturing edge for outputs, and every minimum delay is 0 ps. Budgets count from the mean
+clock arrival at the top's own registers, about 600 ps after the edge at the clock pin
+(record Port budgets from the register that sign-off counts from), and the timing views
+carry that insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay (ps)
+     - driver
+     - load (fF)
+   * - ``bi_valid``, ``bi_lane``, ``bi_last``, ``bi_data``, ``bi_user``, ``bo_ready``
+     - ``clk``
+     - 330
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - ``bi_ready``, ``bo_valid``, ``bo_lane``, ``bo_last``, ``bo_data``, ``bo_user``
+     - ``clk``
+     - 330
+     -
+     - 4
+   * - ``di_valid``, ``di_sof``, ``di_data``
+     - ``clk``
+     - 400
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - ``di_ready``
+     - ``clk``
+     - 400
+     -
+     - 10
+   * - ``s_axi_*`` inputs
+     - ``aclk``
+     - 590
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - ``s_axi_*`` outputs, ``irq``
+     - ``aclk``
+     - 590
+     -
+     - 8
+   * - ``scan_in``, ``scan_out`` (shift mode only)
+     - ``clk``, bit 23 on ``aclk``
+     - 1,500
+     - ``BUFx4_ASAP7_75t_R``
+     - 8
+   * - ``scan_en``
+     - none
+     - held at 0 (func) or 1 (shift)
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - ``rst_n``, ``aresetn``
+     - none
+     - asynchronous, no budget
+     - ``BUFx4_ASAP7_75t_R``
+     -
+
+In shift mode the stream and AXI4-Lite ports keep these delays and every output is
+loaded with 8 fF.
+
+Supplies
+--------
+
+VDD and VSS each come in through a square grid of bumps at 50 um, VDD offset by 25 um
+from VSS in both directions. Each 16 um bump lands on two 2 um M9 straps of its rail, and
+the grid below is described in Cichlid-TSDF plan, section Power. The drop limit of 3%
+per rail counts from the bumps down, 2.0% in the top and 1.0% in each partition, so the
+package and the SoC's grid ahead of the bumps are outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - bumps
+     - 96 VDD, 77 VSS
+     - Floorplan, bump table
+   * - supply of the drop analysis
+     - 0.70 V
+     - top's whole sign-off run
+   * - power of the block (estimate)
+     - 696.9 mW, of which 4 x 116.1 mW in the lanes and 168.3 mW in ``u_depth``
+     - top's whole sign-off run, with the partitions' own whole runs
+   * - current per rail (estimate)
+     - about 1.0 A, a mean of 10.4 mA a VDD bump and 12.9 mA a VSS bump
+     - 696.9 mW at 0.70 V
+   * - static drop in the top
+     - 1.51% on VDD, 1.55% on VSS
+     - top's whole sign-off run
+   * - static drop in ``u_depth``
+     - 0.41% on VDD, 0.45% on VSS
+     - ``u_depth``'s whole sign-off run
+   * - static drop in the lane
+     - within 1.0%
+     - lane's whole sign-off run on run 22's layout
+
+The power is an estimate, because each SRAM is counted at a fixed 4 mW
+(``fakeram_256x64``) or 7 mW (``fakeram_256x128``) with a typical view only, and the
+activity comes from the testbench's workload.
+
+Keep-out and monitor
+--------------------
+
+The thermal monitor goes in the 40 x 40 um keep-out centred at (W/2, H/3), inside the
+hub. Within the keep-out and its 2 um halo the block has no cells, rows, taps or rails
+and no wiring on M1 to M4. Its signal wires on M5 to M7 and its supply grid on M5 to M9
+pass over the keep-out (Floorplan, keep-out tables). ``tsdf_top`` has no port, pin or
+supply connection for the monitor.
+
+Views
+-----
+
+``make handoff`` writes for each level its LEF, Liberty views at the slow (SS), typical
+(TT) and fast (FF) corners, the netlist, the SPEF, the SDC and the GDS.
+
+- The slow corner is SS at 0.63 V and 100 C. Cells and nets carry 5% of OCV derate.
+- The SRAMs have a typical view only and are derated by 10% at every corner. Every
+  timing figure of a path through an SRAM is therefore an estimate.
+- The Liberty views are timing models of the routed level with its parasitics, written
+  one corner at a time from the constraints without a driving cell. They carry the
+  level's clock insertion.
+- ``u_depth``'s views carry its own setup miss as a minimum pulse width at its clock pin,
+  which the top's run reports (-36.2 ps at SS).
+- The partitions' LEFs cut their supply pins to the landings of the top's via stacks, so
+  they fit the top's grid only.
+
+Not signed off
+--------------
+
+The top's whole sign-off run ends SIGNOFF FAIL (Sign-off runs, section Top, first whole
+run). The open rows of ``signoff/pending`` and the gaps of this note:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - drc of the top
+     - one M3 corner-to-corner marker at (155.19, 276.46), 0.02 um below ``u_depth``'s
+       south-west corner, not traced
+     - 57
+   * - drc coverage
+     - the deck ran on 480 of the top's 2,400 windows and 108 of ``u_depth``'s 540, and
+       markers of rules that stock blocks break are not judged
+     - 57
+   * - setup of ``u_depth`` at SS
+     - -29.7 ps in sign-off (-42.5 ps in the flow's report), seen at the top as -36.2 ps
+       of pulse width at ``u_depth/clk``
+     - 57
+   * - flat timing at SS, functional mode
+     - -36.0 ps, TNS -1.70 ns, on ``u_depth``'s own paths
+     - 57
+   * - flow's routed reports
+     - lane -0.7 ps and top -3.9 ps at SS, both passed by sign-off
+     - 22, 57
+   * - supply between the partitions' landings
+     - up to about 3.9 mV (0.55%) by hand on ``u_depth``, counted at neither level
+     -
+   * - endpoints not timed in functional mode
+     - 34 (AXI4-Lite address and protection bits, scan inputs and first scan flops)
+     -
+   * - cell counts
+     - locked sizes are twice the plan's estimates
+     -
+   * - the 3:2 outline
+     - every figure here is from the 598.752 x 395.55 um die, and the 399.06 um die has
+       not been through sign-off
+     -
+   * - monitor
+     - no wiring or supply for it is defined
+     -
+   * - skew between ``clk`` and ``aclk`` at the pins
+     - not budgeted
+     -
+   * - commit while a frame-start block is held
+     - no testbench case (Design review, row S13)
+     -
+   * - scan
+     - shift is simulated without delays, and capture is not simulated
+     -
