@@ -35,7 +35,7 @@ The shape follows the path of a block and of its depth reads.
 Keep-out
 --------
 
-A keep-out of 40 x 40 um centred at (W/2, H/3) is left free for a thermal monitor. The
+We leave a keep-out of 40 x 40 um centred at (W/2, H/3) free for a thermal monitor. The
 blockage adds a 2 um halo on every side and holds no cells and no routing on M1 to M4,
 and the rows that cross it are cut so that no tap or rail lands inside. W/2 is the
 hub's axis and H/3 falls in the channel between the two rows of lanes, so the blockage
@@ -45,14 +45,14 @@ the grid on M5 to M9 pass over it, and the table gives their count per layer.
 Height of the die
 -----------------
 
-The plan's formulas give the height from two lane rows, two channels and ``u_depth``.
-Snapping the places to the 2.16 um grid, where rows and M4 tracks meet, rounds the
-channels down, so that sum falls a few microns short of W / 1.5. The die height is
-therefore W / 1.5 on the 0.27 um row grid, and the residue stands between ``u_depth``
-and the north edge (the north band in the tables). That band is not a channel between
-partitions. A change of height therefore moves no partition and leaves the hub and the
-channels as they are. The keep-out moves with H/3, and the pins of the west and east
-edges spread over the new height.
+We size the die with the plan's formulas, which stack two lane rows, two 12 um channels
+and ``u_depth`` to a height of W / 1.5. Snapping the places to the 2.16 um grid, where
+rows and M4 tracks meet, rounds both channels down, so the stack ends a few microns
+short of that height. We keep the die at W / 1.5 on the 0.27 um row grid and leave the
+residue between ``u_depth`` and the north edge (the north band in the tables), where it
+is no channel between partitions. The height can change without moving a partition, the
+hub or a channel. Only the keep-out, which follows H/3, and the pins of the west and
+east edges, which spread up to the north edge, move with it.
 
 Pins
 ----
@@ -60,9 +60,8 @@ Pins
 Pins are placed one by one on the tracks of their layer. Where an interface has two
 layers, neighbouring pins alternate between them. The pitch in the tables is the span
 of the group divided by the number of gaps between its pins, and "closest" is the
-smallest of those gaps.
-The partitions' tables are in their own coordinates at R0. The east edge of the lane's
-table therefore faces west in ``u_lane2`` and ``u_lane3``.
+smallest of those gaps. The partition tables are in the partition's own coordinates at
+R0, so the east edge in the lane table faces west in ``u_lane2`` and ``u_lane3``.
 
 Regenerating the tables
 -----------------------

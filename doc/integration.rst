@@ -2,13 +2,12 @@ Chip integration
 ================
 
 ``tsdf_top`` goes into the SoC as a hard block. The SoC supplies two related clocks,
-two asynchronous resets, the source of the block and depth streams, the sink of the
-output stream, an AXI4-Lite master and the supplies through the block's bumps. A
-keep-out in the block is left for a thermal monitor, which is not part of ``tsdf_top``.
-The ports, registers and stream formats
-are given in Cichlid-TSDF interface, and the outline, pin places and bump places in
-Floorplan. This note gives what the SoC must provide and what it may assume. Every
-figure is from run 57 unless another run is named.
+two asynchronous resets, the sources of the block and depth streams, the sink of the
+output stream, an AXI4-Lite master and the supplies at the bumps. A keep-out in the
+block is left for a thermal monitor, which is not part of ``tsdf_top``. The ports,
+registers and stream formats are given in Cichlid-TSDF interface, and the outline, pin
+places and bump places in Floorplan. Here we give what the SoC must provide and what it
+may assume. Figures are from run 57 unless another run is named.
 
 Clocks
 ------
@@ -18,8 +17,8 @@ Clocks
   of ``clk``.
 - The two clocks are related, and every crossing between them is a timed path. The
   constraints define both at their ports with rising edges at 0 and the same uncertainty
-  (22 ps for setup, 8 ps for hold), so skew between the two pins is budgeted nowhere
-  else.
+  (22 ps for setup, 8 ps for hold). No other margin is kept for skew between the two
+  pins.
 - Both pins are on M5 at the south end of the hub. Inside the block, a chain of buffers
   at the ``aclk`` port brings the two clocks to the crossing registers within one buffer
   of each other.
@@ -41,7 +40,7 @@ frames).
 Stream sources
 --------------
 
-The design checks none of these rules, so the SoC's block source must keep them
+The design checks none of these rules, and the block source in the SoC must keep them
 (Cichlid-TSDF interface, section Block input stream):
 
 - ``bi_ready[k]`` is a registered permission for the next cycle. The source presents a
@@ -51,9 +50,9 @@ The design checks none of these rules, so the SoC's block source must keep them
 - A header with ``frame_start`` transfers after every header of the previous frame and
   before any other header of its own frame, whatever lanes they go to. The source must
   wait for the lane of a frame-start block rather than pass it.
-- The first block after a ``clk`` reset has ``frame_start`` set, and every lane starts
-  again at the first beat of a block. The sink discards an output block cut short by
-  ``rst_n``.
+- The first block after a ``clk`` reset has ``frame_start`` set (one without it is
+  taken as if it had), and every lane starts again at the first beat of a block. The sink
+  discards an output block cut short by ``rst_n``.
 - Within a frame, headers come with ``v_lo`` non-decreasing. Other orders are legal and
   cost stalls or error-flagged blocks.
 - The depth stream carries exactly the depth frames that the block stream integrates, in
@@ -64,12 +63,12 @@ The output stream (``bo_*``) and the depth stream (``di_*``) are plain valid/rea
 Port timing
 -----------
 
-The block's constraints assume the following at its ports. The delay is the SoC's share
-of the period, from its launching edge to the pin for inputs and from the pin to its
-capturing edge for outputs, and every minimum delay is 0 ps. Budgets count from the mean
-clock arrival at the top's own registers, about 600 ps after the edge at the clock pin
-(record Port budgets from the register that sign-off counts from), and the timing views
-carry that insertion.
+We constrain the ports as below. The delay is the part of the period left to the SoC,
+from its launching edge to the pin for inputs and from the pin to its capturing edge for
+outputs, and every minimum delay is 0 ps. Budgets count from the mean clock arrival at
+the registers of the top, about 600 ps after the edge at the clock pin (record Port
+budgets from the register that sign-off counts from), and the timing views carry that
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +134,7 @@ VDD and VSS each come in through a square grid of bumps at 50 um, VDD offset by 
 from VSS in both directions. Each 16 um bump lands on two 2 um M9 straps of its rail, and
 the grid below is described in Cichlid-TSDF plan, section Power. The drop limit of 3%
 per rail counts from the bumps down, 2.0% in the top and 1.0% in each partition, so the
-package and the SoC's grid ahead of the bumps are outside it.
+package and the SoC grid ahead of the bumps are outside it.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +166,7 @@ package and the SoC's grid ahead of the bumps are outside it.
 
 The power is an estimate, because each SRAM is counted at a fixed 4 mW
 (``fakeram_256x64``) or 7 mW (``fakeram_256x128``) with a typical view only, and the
-activity comes from the testbench's workload.
+activity comes from the workload run of the testbench.
 
 Keep-out and monitor
 --------------------
