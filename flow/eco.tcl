@@ -105,6 +105,13 @@ proc ::cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
 }
 
+proc ::pin_location {pin} {
+  set block [ord::get_db_block]
+  set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]
+}
+
 proc ::signal_net {block name} {
   set net [$block findNet $name]
   expr {$name ne "" && $net ne "NULL" && ![$net isSpecial] ? $net : ""}
@@ -136,6 +143,43 @@ if {$pass eq "setup"} {
   # 0.357 ns at their far ends against the 0.32 ns limit (run 56).
   if {$slews > 0} {
     repair_design -slew_margin 10
+  }
+
+  # LONG WIRES
+  # The repair above judges slew on its own wire estimate. Two nets from the hub to
+  # buffers 190 and 224 um west in the channel between u_lane0 and u_lane1 ran on M4
+  # there and read 363 and 375 ps on extracted parasitics, and it left them (run 60).
+  # A load that misses its limit at the end of a wire longer than 100 um gets a buffer
+  # halfway along, at the load's height, which for these is the channel's.
+  if {$slews > 0} {
+    set listing [file rootname $::env(ECO_OUTPUT)]_slew.rpt
+    report_check_types -max_slew -violators > $listing
+    set handle [open $listing]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} {
+        continue
+      }
+      set load_xy [::pin_location $pin]
+      set driver_xy [::pin_location $driver]
+      set length [expr {abs([lindex $load_xy 0] - [lindex $driver_xy 0]) + abs([lindex $load_xy 1] - [lindex $driver_xy 1])}]
+      if {$length <= 100} {
+        continue
+      }
+      set middle [list [expr {([lindex $load_xy 0] + [lindex $driver_xy 0]) / 2}] [lindex $load_xy 1]]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pin -location $middle -buffer_name long_wire -net_name long_wire
+      puts [format "eco: buffer halfway on %s, %.0f um from its driver, at %.1f %.1f" $name $length {*}$middle]
+    }
   }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 10 {*}$options
