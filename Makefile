@@ -416,13 +416,19 @@ power-sources: $(BUILD)/tsdf_top/power.toml
 # Each level as routed, drawn from its final DEF without the supply straps, for the
 # README and the records.
 PICTURE_LEFS = $(CELL_LEFS) $(RAM_LEFS) $(BUILD)/tsdf_lane/abstract/tsdf_lane.lef $(BUILD)/tsdf_depth/abstract/tsdf_depth.lef
-PICTURE_RESOLUTION_tsdf_top = 0.6
 PICTURE_RESOLUTION_tsdf_lane = 0.3
 PICTURE_RESOLUTION_tsdf_depth = 0.4
 
+PICTURE_RESOLUTION_tsdf_top_routed = 0.6
+PICTURE_RESOLUTION_tsdf_top_cells = 1.0
+PICTURE_LEVEL_tsdf_top_routed = tsdf_top
+PICTURE_LEVEL_tsdf_top_cells = tsdf_top
+
 picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final_report.done)
 	mkdir -p $(BUILD)/flow
-	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
-	  CELL_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/$(level)/final.def \
-	  PICTURE_FILE=$(PROJECT)/doc/layout_$(level).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(level)) \
-	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/picture_$(level).log 2>&1 &&) true
+	$(foreach picture,tsdf_lane tsdf_depth tsdf_top_routed tsdf_top_cells,QT_QPA_PLATFORM=offscreen \
+	  TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef CELL_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_DEF=$(BUILD)/$(or $(PICTURE_LEVEL_$(picture)),$(picture))/final.def \
+	  PICTURE_WIRES=$(if $(filter tsdf_top_cells,$(picture)),0,1) \
+	  PICTURE_FILE=$(PROJECT)/doc/layout_$(picture).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(picture)) \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/flow/picture_$(picture).log 2>&1 &&) true

@@ -14,4 +14,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Without its signal wires the top shows its partitions, hub, strips and keep-out at a
+# glance; the long wires over the lanes hide them.
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
