@@ -30,6 +30,57 @@ if {$corner eq "slow"} {
   # access point at the top (run 22). They are cut back to the outline.
   lassign [::die_size] width height
 
+  # SUPPLY METAL PAST THE OUTLINE
+  # The via stacks from the first and last row rails up to the M5 straps hang over the
+  # north and south edges (M3 by 0.017 um, M5 by 0.023 um). The cut above hides them, and
+  # the top's router ended a wire 0.031 um from the outline and 0.014 um from such a pad
+  # (run 57). Each shape that crosses the outline goes back into the blockage as it is,
+  # with its own width as the rule width. Without that, the router merges a pad into the
+  # blockage and holds the wide-metal spacing to it (0.072 um on M4), which the pads don't
+  # need. M1 and V1 are left out, because they matter only to cells and the top keeps its
+  # rows 1 um from every partition.
+  set die [[ord::get_db_block] getDieArea]
+  set overhang {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          set boxes [$via getBoxes]
+        } else {
+          lassign {0 0} x y
+          set boxes [list $sbox]
+        }
+        foreach box $boxes {
+          set layer [$box getTechLayer]
+          set level [$layer getRoutingLevel]
+          if {[$layer getType] eq "CUT"} {
+            set level [[$layer getLowerLayer] getRoutingLevel]
+          }
+          set x1 [expr {$x + [$box xMin]}]
+          set y1 [expr {$y + [$box yMin]}]
+          set x2 [expr {$x + [$box xMax]}]
+          set y2 [expr {$y + [$box yMax]}]
+          if {$level < 2 || ($x1 >= [$die xMin] && $y1 >= [$die yMin] && $x2 <= [$die xMax] && $y2 <= [$die yMax])} {
+            continue
+          }
+          set key [$layer getName]
+          if {[$layer getType] eq "ROUTING"} {
+            append key [format " DESIGNRULEWIDTH %.3f" [::microns [expr {min($x2 - $x1, $y2 - $y1)}]]]
+          }
+          dict lappend overhang $key [format "%.3f %.3f %.3f %.3f" [::microns $x1] [::microns $y1] [::microns $x2] [::microns $y2]]
+        }
+      }
+    }
+  }
+
   # SUPPLY PINS
   # The pins are cut to the places where the top's via stacks land on them: the lanes'
   # M5 straps under the top's M8 rows, in both rows of lanes, and u_depth's M6 straps
@@ -76,6 +127,7 @@ if {$corner eq "slow"} {
   set pin ""
   set layer ""
   set cut 0
+  set added 0
   foreach line [split $text \n] {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
       set pin $pin_name
@@ -85,6 +137,13 @@ if {$corner eq "slow"} {
       set blockage 1
     } elseif {$blockage && [regexp {^\s*END\s*$} $line]} {
       set blockage 0
+      dict for {key rects} $overhang {
+        lappend lines "    LAYER $key ;"
+        foreach rect [lsort -unique $rects] {
+          lappend lines "     RECT  $rect ;"
+          incr added
+        }
+      }
     }
     regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
     if {$blockage && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
@@ -122,4 +181,8 @@ if {$corner eq "slow"} {
     utl::error FLW 968 "abstract: no supply pin of $name was cut to the top's grid"
   }
   utl::info FLW 969 "abstract: $cut supply pin shapes where the top's via stacks land"
+  if {[dict size $overhang] && $added == 0} {
+    utl::error FLW 973 "abstract: the supply metal past the outline of $name found no blockage"
+  }
+  utl::info FLW 974 "abstract: $added blockage shapes for supply metal past the outline"
 }
