@@ -286,17 +286,21 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # HAND-OFF VIEWS
-# For chip integration, each level's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and
-# GDS from its final database, under build/handoff/LEVEL/.
+# For chip integration, each level's LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS
+# and the constraints of each mode from its final database, under build/handoff/LEVEL/.
+# The kit has one extraction model, so one SPEF serves every corner. Each mode's SDC is
+# written by a slow-corner session, with the port budgets' reference register resolved.
 define handoff_rules
-$(BUILD)/handoff/$(1)/done: $(BUILD)/$(1)/abstract.done $(BUILD)/$(1)/final_report.done
+$(BUILD)/handoff/$(1)/done: $(BUILD)/$(1)/abstract.done $(BUILD)/$(1)/final_report.done flow/write_sdc.tcl
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib \
 	  $(BUILD)/$(1)/abstract/$(1)_fast.lib $$(@D)/
 	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
 	cp $(BUILD)/$(1)/final.spef $$(@D)/$(1).spef
 	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
-	cp $(BUILD)/$(1)/final_SS.sdc $$(@D)/$(1).sdc
+	$$(foreach mode,func shift,$(call SESSION,$(1),$(BUILD)/$(1)/final.odb) SESSION_SPEF=$(BUILD)/$(1)/final.spef \
+	  SESSION_LIBS="$$(call corner_libs,SS) $(SESSION_LIBS_$(1))" SIGNOFF_MODE=$$(mode) \
+	  SDC_OUT=$$(@D)/$(1)_$$(mode).sdc $(PNR) flow/write_sdc.tcl > $(BUILD)/handoff/$(1)_$$(mode).log 2>&1 &&) true
 	touch $$@
 endef
 
