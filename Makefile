@@ -80,10 +80,18 @@ GRT_SCRIPTS := flow/common.mk $(PNR_HOOKS)
 ROUTE_SCRIPTS := flow/common.mk
 FINAL_SCRIPTS := flow/common.mk flow/write_def.tcl
 ECO_HOLD_MARGIN := 5
-# The ECO's passes: setup and slew at SS, hold at FF, setup read again at SS.
-ECO_INPUT_setup := route.odb
-ECO_OUTPUT_setup := eco_setup.odb
-ECO_DRC_setup := eco_drc_setup.rpt
+# The ECO's passes: setup and slew at SS twice, since rerouting the repaired nets can
+# leave a miss of a few ps (the top read -0.5 ps after one pass in run 62), then hold with
+# both corners, and setup read again at SS.
+ECO_PASSES := setup1 setup2 hold check
+ECO_KIND_setup1 := setup
+ECO_KIND_setup2 := setup
+ECO_INPUT_setup1 := route.odb
+ECO_OUTPUT_setup1 := eco_setup1.odb
+ECO_DRC_setup1 := eco_drc_setup1.rpt
+ECO_INPUT_setup2 := eco_setup1.odb
+ECO_OUTPUT_setup2 := eco_setup.odb
+ECO_DRC_setup2 := eco_drc_setup2.rpt
 ECO_INPUT_hold := eco_setup.odb
 ECO_OUTPUT_hold := eco_hold.odb
 ECO_DRC_hold := eco_drc_hold.rpt
@@ -197,13 +205,13 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.key
 # ECO
 # The last repairs run on the routed database, timed on extracted parasitics.
 $(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS)
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	@echo "== $(1): ECO"
 	rm -f $(BUILD)/$(1)/eco_drc*.rpt $(BUILD)/$(1)/eco.log
-	$$(foreach pass,setup hold check,env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=$(PROJECT)/constraints/$(1).sdc \
-	  $$(if $$(filter hold,$$(pass)),SCAN_EN_FREE=1) ECO_PASS=$$(pass) \
+	$$(foreach pass,$(ECO_PASSES),env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=$(PROJECT)/constraints/$(1).sdc \
+	  $$(if $$(filter hold,$$(pass)),SCAN_EN_FREE=1) ECO_PASS=$$(or $$(ECO_KIND_$$(pass)),$$(pass)) \
 	  ECO_LIBS="$$(call corner_libs,SS) $(SESSION_LIBS_$(1))" \
 	  $$(if $$(filter hold,$$(pass)),ECO_FAST_LIBS="$$(call corner_libs,FF) $(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1)))") \
 	  DONT_USE_CELLS="$(DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -212,9 +220,8 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	  ECO_FALLBACK=$(BUILD)/$(1)/eco_setup.odb ECO_DRC_REPORT=$(BUILD)/$(1)/$$(ECO_DRC_$$(pass)) \
 	  $(PNR) flow/eco.tcl >> $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }; ) true
 	@grep "^eco:" $(BUILD)/$(1)/eco.log
-	if [ -f $(BUILD)/$(1)/eco_drc_hold.rpt ]; then cp $(BUILD)/$(1)/eco_drc_hold.rpt $(BUILD)/$(1)/drc.rpt; \
-	elif [ -f $(BUILD)/$(1)/eco_drc_setup.rpt ]; then cp $(BUILD)/$(1)/eco_drc_setup.rpt $(BUILD)/$(1)/drc.rpt; \
-	else cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/drc.rpt; fi
+	for report in eco_drc_hold eco_drc_setup2 eco_drc_setup1 orfs/reports/asap7/$(1)/base/5_route_drc; do \
+	  if [ -f $(BUILD)/$(1)/$$$$report.rpt ]; then cp $(BUILD)/$(1)/$$$$report.rpt $(BUILD)/$(1)/drc.rpt; break; fi; done
 	touch $$@
 
 $(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/eco.done
