@@ -25,3 +25,6 @@ PNR_HOOKS = tools/repair.tcl
 # laypnr's repair otherwise moves cells along late paths, and every moved cell's nets are
 # routed again.
 ECO_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again
+# Where the flow's own repair leaves setup below zero, laypnr's repair of the routed
+# database takes over.
+ECO_ROUTED_REPAIR_TCL = $(CURDIR)/tools/eco_routed.tcl
