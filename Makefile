@@ -205,7 +205,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.key
 # ECO
 # The last repairs run on the routed database, timed on extracted parasitics.
 $(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES)
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc $(ECO_ROUTED_REPAIR_TCL) tools/repair.tcl -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	@echo "== $(1): ECO"
@@ -216,6 +216,7 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	  $$(if $$(filter hold,$$(pass)),ECO_FAST_LIBS="$$(call corner_libs,FF) $(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1)))") \
 	  DONT_USE_CELLS="$(DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_SETUP_FIGURE=$(BUILD)/$(1)/eco_setup.txt \
+	  $$(if $$(filter setup2,$$(pass)),$(if $(ECO_ROUTED_REPAIR_TCL),ECO_ROUTED_REPAIR_TCL=$(ECO_ROUTED_REPAIR_TCL))) \
 	  ECO_INPUT=$(BUILD)/$(1)/$$(ECO_INPUT_$$(pass)) ECO_OUTPUT=$(BUILD)/$(1)/$$(ECO_OUTPUT_$$(pass)) \
 	  ECO_FALLBACK=$(BUILD)/$(1)/eco_setup.odb ECO_DRC_REPORT=$(BUILD)/$(1)/$$(ECO_DRC_$$(pass)) \
 	  $(PNR) flow/eco.tcl >> $(BUILD)/$(1)/eco.log 2>&1 || { tail -40 $(BUILD)/$(1)/eco.log; exit 1; }; ) true

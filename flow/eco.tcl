@@ -262,6 +262,23 @@ if {$unrouted} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# ROUTED REPAIR
+# Where setup still misses after the wires of the repair are routed, a repair of the
+# routed database that routes and extracts in rounds of its own takes over, given as a
+# script of the place-and-route tool. The top's input bo_ready to u_bo_io's count
+# registers, whose clock arrives 64 ps before the mean, read -0.5 ps after two setup
+# passes (run 63).
+if {$pass eq "setup" && [info exists ::env(ECO_ROUTED_REPAIR_TCL)]} {
+  lassign [::eco_slacks] setup_routed
+  if {$setup_routed < 0} {
+    remove_fillers
+    source $::env(ECO_ROUTED_REPAIR_TCL)
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  }
+}
+
 # RESULT
 # A repair that does not mend what it was run for, or that loses setup below what the
 # routed database had, is taken back: on u_depth, 31 hold buffers at the SRAMs' address
