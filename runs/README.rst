@@ -663,6 +663,76 @@ is an estimate.
      - not kept
      - 11,392.8
      - `Port budgets from the register that sign-off counts from <port_budget_reference.rst>`_
+   * - 59
+     - tsdf_lane
+     - GDS
+     - +12.2
+     - 0.0
+     - 5.7
+     - 4 tracks on 4 edges
+     - 0
+     - 19,626.1
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 59
+     - tsdf_depth
+     - GDS
+     - -36.0
+     - -3,946.8
+     - -1.1
+     - 4,740 tracks on 4,669 edges
+     - 0
+     - 11,157.8
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 59
+     - tsdf_top
+     - GDS
+     - +7.5
+     - 0.0
+     - 6.2
+     - not kept
+     - 0
+     - 12,782.6
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 60
+     - tsdf_depth
+     - GDS
+     - -35.8
+     - -2,145.6
+     - 6.4
+     - 4,740 tracks on 4,669 edges
+     - 0
+     - 11,187.1
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 60
+     - tsdf_top
+     - GDS
+     - +1.1
+     - 0.0
+     - 9.5
+     - not kept
+     - 0
+     - not kept
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 62
+     - tsdf_top
+     - GDS
+     - -0.5
+     - -0.5
+     - 9.5
+     - 738 tracks on 690 edges
+     - 0
+     - 13,466.1
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 64
+     - tsdf_top
+     - GDS
+     - +1.3
+     - 0.0
+     - 7.9
+     - 738 tracks on 690 edges
+     - 0
+     - 13,483.7
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
