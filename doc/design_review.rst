@@ -308,9 +308,10 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - Global routing of ``u_depth`` still overflows after both changes,
        with a peak of about 140% at the pin edge of the centre banks.
      - high
-     - Open. The level routes with the overflow left by global routing and
-       its router violations are listed.
-     - ``tsdf_depth`` routed DRC count in ``make slack``
+     - No change to the outline. Global routing still ends over capacity
+       (4,740 tracks on 4,669 edges in run 59), and detailed routing
+       clears it: the router leaves no violation (runs 22 to 65).
+     - ``tsdf_depth`` routed DRC count in ``make slack`` (0, run 60)
    * - T3
      - The narrower ``u_depth`` shrinks the bank channels (23.3 to 18.0 um),
        where the picks sit, and the placement density was changed in the
