@@ -1,10 +1,16 @@
-include = "signoff/tsdf_depth.limits.toml"
+include = ["signoff/tsdf_depth.limits.toml", "signoff/tsdf_depth.power.toml"]
 design = "designs/tsdf_depth.json"
 
 [files]
 synth = "build/tsdf_depth/synth/netlist.v"
 def = "build/tsdf_depth/final.def"
 gds = "build/tsdf_depth/final.gds"
+
+# The supply sources are the landings of the top's via stacks, generated from the final
+# layout and committed.
+[[rebuilt]]
+committed = "signoff/tsdf_depth.power.toml"
+built = "build/tsdf_depth/power.toml"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,10 +1,16 @@
-include = "signoff/tsdf_lane.limits.toml"
+include = ["signoff/tsdf_lane.limits.toml", "signoff/tsdf_lane.power.toml"]
 design = "designs/tsdf_lane.json"
 
 [files]
 synth = "build/tsdf_lane/synth/netlist.v"
 def = "build/tsdf_lane/final.def"
 gds = "build/tsdf_lane/final.gds"
+
+# The supply sources are the landings of the top's via stacks, generated from the final
+# layout and committed.
+[[rebuilt]]
+committed = "signoff/tsdf_lane.power.toml"
+built = "build/tsdf_lane/power.toml"
 
 [[macro]]
 name = "fakeram_256x64"
