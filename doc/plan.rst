@@ -288,9 +288,11 @@ A partition's abstract cuts its supply pins to the places where these stacks
 land, so that the top's drop analysis feeds each partition where the top's
 grid meets it. The two rows of lanes stand 138.24 um apart, which is no
 whole number of M8 periods, so the lanes' one abstract has the landings of
-both rows, and in each lane half of them carry no stack. The partitions'
-own analyses still take their whole straps as their supply pins, so the
-straps between the landings count at neither level (review row W2).
+both rows, and in each lane half of them carry no stack. Each partition's
+own drop analysis is fed at the same landings, so the straps between them
+count in the partition's share. The lanes are analysed with the landings of
+the row at the foot of the die, whose straps run farther past their last
+landing.
 
 The 3% static IR drop limit of each rail is shared as 2.0% at the top
 (bumps to partition pins and top cells) and 1.0% inside each partition,
