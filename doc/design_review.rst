@@ -485,9 +485,12 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        neither level: up to about 3.9 mV (0.55%) by hand on ``u_depth``, an
        upper bound that leaves out its M5 mesh.
      - medium
-     - Not fixed in this pass, since it needs the partitions' grids built
-       again. Listed in ``signoff/pending``.
-     - ``signoff/pending`` (partition-pin-landings)
+     - Each partition's analysis is fed at the landings, its power sources,
+       with no change to its grid. The drops then exceed the 1.0% share at
+       the lanes' foot and at ``u_depth``'s ends, and are listed in
+       ``signoff/pending``.
+     - the rebuilt check on the sources; ``--only ir`` on run 57's
+       partitions
    * - W3
      - The Power section named only M8 and M9 at the top, so the top's own
        cells had no stated feed, and the keep-out cuts the hub's rails.

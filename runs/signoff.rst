@@ -1,6 +1,85 @@
 Sign-off runs
 =============
 
+Partitions' drop fed at the top's landings (commit e2cf529, run 57's partitions)
+--------------------------------------------------------------------------------
+
+The partitions' drop analyses took their whole supply straps as pins, while the top feeds
+them only where its via stacks land, so the straps between the landings counted at
+neither level. Each partition's power sources are now the landings themselves, written by
+``flow/landings.tcl``. Every source point lies on the centre of a via stack in run 57's
+top DEF, and every stack over a partition has its point: 1,056 VDD and 979 VSS on each
+lane at the foot of the die, 1,056 and 1,068 on each lane of the upper row, 792 and 770
+on u_depth. The lanes at the foot have no VSS row at 4.5 um, although their abstract
+keeps a pin there, because the grid's rows start at their offset from the die's foot.
+
+``signoff run signoff/LEVEL.toml --only ir -j 1`` on run 57's partitions (the lane's DEF
+repeats run 22's), with the floorplan data of the 399.06 um outline, which leaves every
+landing where it was. The upper row of lanes ran from a configuration in the build
+folder that differs only in its sources.
+
+.. code-block:: text
+
+   tsdf_lane, lanes at the foot of the die
+   FAIL  ir           1 of 2 items passed, 4957 s
+         fail drop/VSS: 1.0444 % (at most 1), 7.31 mV at clkbuf_leaf_7__004921_ (178.362, 3.24)
+         note: static, with ideal supplies: VDD at the 1056 points of power.sources; VSS at the 979 points of power.sources
+   tsdf_lane, upper row of lanes
+   PASS  ir           2 of 2 items passed, 4929 s
+   tsdf_depth
+   FAIL  ir           0 of 2 items passed, 1394 s
+         fail drop/VDD: 1.1716 % (at most 1), 8.2 mV at g_bank[0].u_bank.u_ram.u_ram (8.36, 76.944)
+         fail drop/VSS: 1.8777 % (at most 1), 13.1 mV at g_bank[15].u_bank.u_ram.u_ram (433.688, 76.944)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and rail
+     - whole straps as pins
+     - at the top's landings
+     - worst place
+     - with the top's drop (run 57)
+   * - lane VDD
+     - 0.25% or less (run 22)
+     - 0.50% (foot), 0.41% (upper row)
+     - clkbuf_0_clk (262.87, 0.81)
+     - 2.01%
+   * - lane VSS
+     - 0.25% or less (run 22)
+     - 1.04% (foot), 0.37% (upper row)
+     - clkbuf_leaf_7__004921_ (178.36, 3.24)
+     - 2.59%
+   * - u_depth VDD
+     - 0.41%
+     - 1.17%
+     - g_bank[0]'s SRAM (8.36, 76.94)
+     - 2.68%
+   * - u_depth VSS
+     - 0.45%
+     - 1.88%
+     - g_bank[15]'s SRAM (433.69, 76.94)
+     - 3.43%
+
+The last column adds the top's worst drop on the rail (1.51% VDD, 1.55% VSS) to the
+partition's, which bounds the sum from above. The 3% budget is met on both rails of the
+lane and on u_depth's VDD, and missed on u_depth's VSS.
+
+Each worst place lies where the straps run farthest from a landing. In the lanes at the
+foot, the first VDD row is 9.9 um and the first VSS row 15.3 um above the foot (8.2 um
+and 6.6 um at the ends of the upper row's straps), so the lanes at the foot stand in for
+all four. On u_depth, no VDD strap of the top crosses its first 19.8 um from the west
+edge, and its last VSS strap ends 26.6 um short of the east edge, where no VSS column
+of the top fits on the die. Away from those ends, between the top's columns, u_depth's
+drop stays within 5.9 mV (0.84%) on VDD and 5.7 mV (0.81%) on VSS.
+
+The three drops over 1.0% are listed in ``signoff/pending`` in place of the hand bound
+that stood for this. A second ``--only ir`` run on u_depth with those rows ended with ir
+OPEN.
+The partitions' layouts and the top's grid are not changed. Closing u_depth's VSS end
+would take a VSS strap of the top over its east end, or a grid of its own there, and the
+lanes' VSS foot a VSS row of the top below 15.3 um. Neither was tried, and the lane's
+row was not run again under its pending row.
+
 Depth partition, third whole run (commit a70ea62, run 57's layout)
 -----------------------------------------------------------------
 
