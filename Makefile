@@ -393,7 +393,8 @@ ci: test-model lock bench reset-check reset-check-fails
 	$(MAKE) flat flat-fails NUM_CORES=$(NUM_CORES)
 
 # SIGN-OFF
-# The whole sign-off of each level after the layouts and the project's own checks. The
+# The whole sign-off of each level after the layouts, the built power sources that the
+# rebuilt check reads and the project's own checks. The
 # partitions run side by side, then the top, whose levels check reads their verdicts.
 # The top's drc takes most of the time (3 h 26 min at 4 jobs on run 57), so the top gets
 # the jobs that the partitions had. Each run's verdict is printed, and the target fails
@@ -405,7 +406,7 @@ signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --out $(BU
 
 signoff:
 	$(MAKE) -j2 final NUM_CORES=$(NUM_CORES)
-	$(MAKE) reset-check scan-sim flat NUM_CORES=$(NUM_CORES)
+	$(MAKE) reset-check scan-sim flat $(foreach level,$(LEVELS),$(BUILD)/$(level)/power.toml) NUM_CORES=$(NUM_CORES)
 	mkdir -p $(BUILD)/signoff
 	status=0; pids=""; \
 	$(foreach level,$(PARTITIONS),{ $(call signoff_level,$(level)); } & pids="$$pids $$!"; ) \
