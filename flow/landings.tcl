@@ -9,8 +9,7 @@ read_db $::env(SESSION_DB)
 # one that SOURCES_LANE stands in. Its mirror about the y axis leaves the rows in place.
 #
 # The grid generator starts each net's rows at their offset from the die's foot, so the
-# bands here do too. The abstract's cut also keeps a band below the first row, where no
-# row runs: the lanes at the foot of the die have no VSS row at 4.5 um (run 57).
+# bands here do too.
 set name $::env(DESIGN_NAME)
 set plan [dict get $::floorplan tsdf_top]
 set bands {}
