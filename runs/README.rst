@@ -733,6 +733,16 @@ is an estimate.
      - 0
      - 13,483.7
      - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 66
+     - tsdf_top
+     - GDS
+     - -17.3
+     - -54.7
+     - 10.7
+     - 757 tracks on 684 edges
+     - 0
+     - 12,893.5
+     - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of

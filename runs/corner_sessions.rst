@@ -112,6 +112,20 @@ session::
 The repair with a 6 ps target and every small gain allowed also stopped at +1.4 ps on a
 copy, so the flow cannot yet hold a margin against that difference on this path.
 
+The lanes' VSS row
+------------------
+
+Fed at the landings of the top's via stacks, run 57's lane read 1.04% of VSS drop
+against its 1.0% share, at the foot of the bottom row of lanes. The top's M8 rows of
+each net repeat every 10.8 um, but the VSS rows were counted from VDD's first row and
+began at 15.3 um, so no VSS row ran at 4.5 um, where the lane's abstract keeps a pin
+band. Run 66 starts each net's rows at the lowest place on the die. The new row moved the
+top's placement, and the ECO ended at -17.3 ps (TNS -54.7 ps) on ``bo_ready`` to
+``u_bo_io``'s control registers (``filled``, ``out_free``, ``count``), which stand in the
+hub about 280 um from the pin; runs 59 to 64 read -0.5 to +7.5 ps on the same ends. The
+ECO's first setup pass fixed three slew misses with a buffer halfway but lost 3 ps and
+was taken back, and the routed repair of the second pass took -18.6 to -17.2 ps.
+
 Runs
 ----
 
@@ -158,6 +172,11 @@ Runs
      -
      - -35.8 / +6.4
      -
+   * - 66
+     - VSS rows from the lowest place on the die
+     -
+     -
+     - -17.3 / +10.7
 
 The router's DRC count is 0 at every level. Global routing of run 62's top overflows by
 738 tracks on 690 edges (run 57: 833 on 780). Runs 61 to 64 redid only the top's stages
