@@ -7,7 +7,8 @@ output stream, an AXI4-Lite master and the supplies at the bumps. A keep-out in 
 block is left for a thermal monitor, which is not part of ``tsdf_top``. The ports,
 registers and stream formats are given in Cichlid-TSDF interface, and the outline, pin
 places and bump places in Floorplan. Here we give what the SoC must provide and what it
-may assume. Figures are from run 57 unless another run is named.
+may assume. Figures are from run 57 unless another run is named; the layout figures of
+Floorplan are from run 66 on the 3:2 die.
 
 Clocks
 ------
@@ -157,12 +158,12 @@ package and the SoC grid ahead of the bumps are outside it.
    * - static drop in the top
      - 1.51% on VDD, 1.55% on VSS
      - top's whole sign-off run
-   * - static drop in ``u_depth``
-     - 0.41% on VDD, 0.45% on VSS
-     - ``u_depth``'s whole sign-off run
-   * - static drop in the lane
-     - within 1.0%
-     - lane's whole sign-off run on run 22's layout
+   * - static drop in ``u_depth``, fed at the top's landings
+     - 1.17% on VDD, 1.88% on VSS
+     - ``signoff run --only ir`` on run 57's ``u_depth``
+   * - static drop in the lane, fed at the top's landings
+     - 0.50% on VDD, 1.04% on VSS
+     - ``signoff run --only ir`` on run 57's lane, before the VSS row of run 66
 
 The power is an estimate, because each SRAM is counted at a fixed 4 mW
 (``fakeram_256x64``) or 7 mW (``fakeram_256x128``) with a typical view only, and the
@@ -181,7 +182,9 @@ Views
 -----
 
 ``make handoff`` writes for each level its LEF, Liberty views at the slow (SS), typical
-(TT) and fast (FF) corners, the netlist, the SPEF, the SDC and the GDS.
+(TT) and fast (FF) corners, the netlist, the SPEF, the SDC of each mode (``func`` and
+``shift``, with the port budgets' reference register resolved) and the GDS. The kit has
+one extraction model, so one SPEF serves every corner.
 
 - The slow corner is SS at 0.63 V and 100 C. Cells and nets carry 5% of OCV derate.
 - The SRAMs have a typical view only and are derated by 10% at every corner. Every
@@ -190,15 +193,16 @@ Views
   one corner at a time from the constraints without a driving cell. They carry the
   level's clock insertion.
 - ``u_depth``'s views carry its own setup miss as a minimum pulse width at its clock pin,
-  which the top's run reports (-36.2 ps at SS).
+  which the top's run reports (-36.2 ps at SS on run 57).
 - The partitions' LEFs cut their supply pins to the landings of the top's via stacks, so
   they fit the top's grid only.
 
 Not signed off
 --------------
 
-The top's whole sign-off run ends SIGNOFF FAIL (Sign-off runs, section Top, first whole
-run). The open rows of ``signoff/pending`` and the gaps of this note:
+No level has a whole sign-off run on the 3:2 die yet, and the top's last whole run (run
+57, on the 395.55 um die) ended SIGNOFF FAIL (Sign-off runs, section Top). The open rows
+of ``signoff/pending`` and the gaps of this note:
 
 .. list-table::
    :header-rows: 1
@@ -207,44 +211,35 @@ run). The open rows of ``signoff/pending`` and the gaps of this note:
      - figure
      - run
    * - drc of the top
-     - one M3 corner-to-corner marker at (155.19, 276.46), 0.02 um below ``u_depth``'s
-       south-west corner, not traced
-     - 57
+     - run 57's marker came from supply metal past ``u_depth``'s outline that its abstract
+       hid; the abstracts keep it as blockage since, and sign-off's drc has not run again
+     - 57, 62
    * - drc coverage
      - the deck ran on 480 of the top's 2,400 windows and 108 of ``u_depth``'s 540, and
        markers of rules that stock blocks break are not judged
      - 57
    * - setup of ``u_depth`` at SS
-     - -29.7 ps in sign-off (-42.5 ps in the flow's report), seen at the top as -36.2 ps
-       of pulse width at ``u_depth/clk``
-     - 57
+     - -35.8 ps in the flow's report (sign-off -29.7 ps on run 57), seen at the top as a
+       minimum pulse width at ``u_depth/clk``
+     - 57, 65
+   * - setup of the top at SS
+     - -17.3 ps in the flow's report, ``bo_ready`` to the output stream's control registers
+     - 66
    * - flat timing at SS, functional mode
-     - -36.0 ps, TNS -1.70 ns, on ``u_depth``'s own paths
+     - -35.8 ps, TNS -1.67 ns, on ``u_depth``'s own paths
+     - 60, 65, 66
+   * - drop inside the partitions
+     - fed at the top's landings: lane 0.50% VDD and 1.04% VSS, ``u_depth`` 1.17% and
+       1.88% against a 1.0% share; the lanes' missing VSS row is in since run 66
      - 57
-   * - flow's routed reports
-     - lane -0.7 ps and top -3.9 ps at SS, both passed by sign-off
-     - 22, 57
-   * - supply between the partitions' landings
-     - up to about 3.9 mV (0.55%) by hand on ``u_depth``, counted at neither level
-     -
    * - endpoints not timed in functional mode
      - 34 (AXI4-Lite address and protection bits, scan inputs and first scan flops)
-     -
-   * - cell counts
-     - locked sizes are twice the plan's estimates
-     -
-   * - the 3:2 outline
-     - every figure here is from the 598.752 x 395.55 um die, and the 399.06 um die has
-       not been through sign-off
      -
    * - monitor
      - no wiring or supply for it is defined
      -
    * - skew between ``clk`` and ``aclk`` at the pins
      - not budgeted
-     -
-   * - commit while a frame-start block is held
-     - no testbench case (Design review, row S13)
      -
    * - scan
      - shift is simulated without delays, and capture is not simulated
