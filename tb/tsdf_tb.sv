@@ -2861,6 +2861,43 @@ module tsdf_tb;
     return order.size();
   endfunction
 
+  // Blocks whose header row holds only the voxels (0, 0, 7) and (1, 0, 7),
+  // one depth read on each pipe. Retirement trails issue by the wait of the
+  // first read after the pipe last ran empty, so only such a read reaches
+  // retirement before its response. The stream pauses before every round,
+  // which lets each lane run empty between its blocks, and 32 rounds put
+  // that read on every reorder slot of every pipe.
+  function automatic int drained_read_frame();
+    cfg_t   cfg;
+    int     frame;
+    int     count;
+    geom_t  geom;
+    longint u;
+    longint v;
+    longint row;
+    longint zh;
+    cfg = make_cfg(64, 64, 1'b0, 4.0, 500.0, 5000.0, 300.0, 1000, 65535, 0.0, 0.0, 0.0, -2.0, 1.0);
+    cfg[CFG_FY] = q16(12000.0);
+    frame = new_frame(cfg, 1'b1);
+    fill_depth(frame, 560, 0, 8, 0);
+    geom = block_geom(cfg, make_header(0, 0, 0, 0, 0, 1'b0));
+    void'(project(geom, 0, 0, 7, u, row, zh));
+    count = 0;
+    for (int n = 0; n < 512; n++)
+      if (project(geom, n % 8, (n / 8) % 8, n / 64, u, v, zh) && u >= 0 && u < 64 && v == row)
+        count = count + 1;
+    if (count != 2)
+      fail(S_BENCH, $sformatf("drained read block has %0d voxels on row %0d", count, row));
+    for (int round = 0; round < 32; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        void'(add_block(frame, make_header(0, 0, 0, int'(row), int'(row), round == 0 && l == 0), l, INIT_WIDE,
+                        (l == 0) ? 100 : 0));
+      end
+    end
+    queue_depth(frame, 0, 0, 0);
+    return 128;
+  endfunction
+
   task automatic test_range();
     cfg_t cfg;
     int   frame;
@@ -2885,6 +2922,12 @@ module tsdf_tb;
     trunc_mm[3] = rand_real(RNG_SCENE, 500.0, 4000.0);
     w_obs[3] = 1;
     w_max[3] = 65535;
+
+    // drained depth reads first, while every reorder slot still holds its reset value
+    count = drained_read_frame();
+    note($sformatf("drained depth reads: %0d blocks", count));
+    run_scene(30000, "drained depth reads");
+    check_counters("drained depth reads");
 
     // A frame of 512 x 64 pixels, 16 pixels a block, bank conflicts on every port
     for (int f = 0; f < 4; f++) begin
