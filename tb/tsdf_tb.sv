@@ -2751,9 +2751,9 @@ module tsdf_tb;
     return n;
   endfunction
 
-  // Row of the voxel (7, 7, 7) of the block, or -1 when another voxel of the
-  // block lies in the frame on that row or below it.
-  function automatic int tail_row(cfg_t cfg, int bx, int by);
+  // Row of the voxel (x, 7, 7) of the block, or -1 when an earlier voxel of
+  // the block lies in the frame on that row or below it.
+  function automatic int tail_row(cfg_t cfg, int bx, int by, int x);
     geom_t  geom;
     longint u;
     longint v;
@@ -2761,16 +2761,17 @@ module tsdf_tb;
     longint top_v;
     longint top_u;
     geom = block_geom(cfg, make_header(bx, by, 0, 0, 0, 1'b0));
-    if (!project(geom, 7, 7, 7, top_u, top_v, zh) || top_u < 0 || top_u >= 64 || top_v < 0 || top_v >= 64)
+    if (!project(geom, x, 7, 7, top_u, top_v, zh) || top_u < 0 || top_u >= 64 || top_v < 0 || top_v >= 64)
       return -1;
-    for (int n = 0; n < 511; n++)
+    for (int n = 0; n < x + 504; n++)
       if (project(geom, n % 8, (n / 8) % 8, n / 64, u, v, zh) && u >= 0 && u < 64 && v >= top_v)
         return -1;
     return int'(top_v);
   endfunction
 
-  function automatic cfg_t tail_cfg();
-    return make_cfg(64, 64, 1'b0, 4.0, 500.0, 64.0, 20.0, 8, 200, -0.2, 0.0, 0.2, 0.0, 0.0);
+  // The voxel (6, 7, 7) needs a steeper tilt about x to rise above (7, 7, 6).
+  function automatic cfg_t tail_cfg(int x);
+    return make_cfg(64, 64, 1'b0, 4.0, 500.0, 64.0, 20.0, 8, 200, (x == 7) ? -0.2 : -0.6, 0.0, 0.2, 0.0, 0.0);
   endfunction
 
   // Blocks whose header rows hold only the voxel (7, 7, 7), the last voxel
@@ -2786,12 +2787,12 @@ module tsdf_tb;
     int     found_y [$];
     int     order [$];
     int     pick;
-    cfg = tail_cfg();
+    cfg = tail_cfg(7);
     frame = new_frame(cfg, 1'b1);
     fill_depth(frame, 490, 0, 2, 0);
     for (int by = -8; by <= 7 && found_v.size() < 4 * lane + 4; by++) begin
       for (int bx = -8; bx <= 7 && found_v.size() < 4 * lane + 4; bx++) begin
-        top_v = tail_row(cfg, bx, by);
+        top_v = tail_row(cfg, bx, by, 7);
         if (top_v >= 0) begin
           found_v.push_back(top_v);
           found_x.push_back(bx);
@@ -2821,7 +2822,7 @@ module tsdf_tb;
   // block of its lane in the frame, and the next frame start waits for its
   // write-back, so no later voxel enters its pipe while the last one is
   // updated.
-  function automatic int tail_round(int round);
+  function automatic int tail_round(int round, int x);
     cfg_t cfg;
     int   frame;
     int   top_v;
@@ -2830,12 +2831,12 @@ module tsdf_tb;
     int   found_y [$];
     int   order [$];
     int   pick;
-    cfg = tail_cfg();
+    cfg = tail_cfg(x);
     frame = new_frame(cfg, round == 0);
     fill_depth(frame, 490, 0, 2, 0);
     for (int by = -8; by <= 7 && found_v.size() < round + 4; by++) begin
       for (int bx = -8; bx <= 7 && found_v.size() < round + 4; bx++) begin
-        top_v = tail_row(cfg, bx, by);
+        top_v = tail_row(cfg, bx, by, x);
         if (top_v >= 0) begin
           found_v.push_back(top_v);
           found_x.push_back(bx);
@@ -2963,12 +2964,21 @@ module tsdf_tb;
     // The pipe clock gate tracks its blocks with counters that wrap at eight,
     // so eight frames in a row put a lone last voxel at every count.
     for (int r = 0; r < 8; r++) begin
-      count = tail_round(r);
+      count = tail_round(r, 7);
       if (count != 4)
         fail(S_BENCH, $sformatf("tail round %0d has %0d blocks", r, count));
     end
     run_scene(30000, "last voxel alone at every block count");
     check_counters("last voxel alone at every block count");
+
+    // the same for the last voxel of pipe 0, (6, 7, 7)
+    for (int r = 0; r < 8; r++) begin
+      count = tail_round(r, 6);
+      if (count != 4)
+        fail(S_BENCH, $sformatf("pipe 0 tail round %0d has %0d blocks", r, count));
+    end
+    run_scene(30000, "last voxel of pipe 0 alone at every block count");
+    check_counters("last voxel of pipe 0 alone at every block count");
 
     // rows above 255 in a tall frame of window mode 1
     note("rows 256 and above, window mode 1");
