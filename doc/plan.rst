@@ -225,11 +225,20 @@ outline is:
      - 442.368 x 119.07
      - 59.9%
    * - die
-     - 598.752 x 395.55 (W / H = 1.514, 236,836 um2)
+     - 598.752 x 399.06 (W / H = 1.5004, 238,937 um2)
      - 
    * - channels
      - 9.99
      - 
+   * - band north of ``u_depth``
+     - 3.51
+     - 
+
+The places of the partitions are snapped down to the 2.16 um grid where rows and M4
+tracks meet, which rounds both channels down and left the stack of lane rows, channels
+and ``u_depth`` 3.51 um short of ``W / 1.5``. The die keeps ``H = W / 1.5`` on the 0.27
+um row grid, and the residue lies as a band between ``u_depth`` and the north edge,
+where it is no channel between partitions. The keep-out follows ``H / 3``.
 
 RTL freeze is declared at commit 58f08fa, after the last two changes that
 the routed runs called for (design review, rows T1 to T3). The outline is
