@@ -161,6 +161,9 @@ module tsdf_tb;
   localparam string S_NOT_ACTIVE = "Configuration and frames: bi_ready and di_ready are low while ACTIVE_VALID is 0";
   localparam string S_COMMIT_NOW = "Configuration and frames: while ACTIVE_VALID is 0, a pending commit is applied at once";
   localparam string S_COMMIT_FS  = "Configuration and frames: applying a commit clears CTRL.COMMIT";
+  localparam string S_COMMIT_LATE = "Configuration and frames: a snapshot clears only the commit it consumed, a later commit write sets it again";
+  localparam string S_SNAPSHOT   = "Configuration and frames: shadow writes after the snapshot belong to the next commit";
+  localparam string S_FRAME_ORDER = "Configuration and frames: the commit is broadcast, the window restarts, then the held block is captured";
   localparam string S_REG_RESET  = "Register map: reset values";
   localparam string S_REG_RW     = "Register map: RW registers read back what was written";
   localparam string S_REG_RES    = "Register map: bits not named read as 0 and ignore writes";
@@ -315,6 +318,7 @@ module tsdf_tb;
   int          src_idle_order;    // idle cycles with every queued block behind a header of another lane
   bit          src_rule_frame;    // breaks the frame-start rule on purpose
   bit          src_rule_permit;   // acts on bi_ready of the same cycle, on purpose
+  bit          sw_rule_snapshot;  // writes the next pose before the snapshot, on purpose
   int          src_stall [4];
   int          src_beats;
 
@@ -471,23 +475,23 @@ module tsdf_tb;
     return (v_hi - v_lo >= window_rows(cfg)) || (v_hi < v_lo) || (v_hi >= frame_height(cfg));
   endfunction
 
-  // Expected voxels when the block is not error-flagged.
-  function automatic void compute_block(int id);
-    cfg_t        cfg;
-    longint      v_lo;
-    longint      v_hi;
-    geom_t       geom;
-    logic [56:0] header;
-    longint      u;
-    longint      v;
-    longint      zh;
-    int          base;
-    int          width;
-    int          height;
-    int          frame;
-    logic [31:0] voxel;
+  // Expected voxels of a block under cfg and the depth of its own frame,
+  // when the block is not error-flagged.
+  function automatic logic [511:0][31:0] integrate(int id, cfg_t cfg);
+    logic [511:0][31:0] voxels;
+    longint             v_lo;
+    longint             v_hi;
+    geom_t              geom;
+    logic [56:0]        header;
+    longint             u;
+    longint             v;
+    longint             zh;
+    int                 base;
+    int                 width;
+    int                 height;
+    int                 frame;
+    logic [31:0]        voxel;
     frame = blk_frame[id];
-    cfg = frm_cfg[frame];
     header = blk_header[id];
     geom = block_geom(cfg, header);
     width = frame_width(cfg);
@@ -501,8 +505,16 @@ module tsdf_tb;
         if (u >= 0 && u < longint'(width) && v >= v_lo && v <= v_hi && v < longint'(height))
           voxel = update_voxel(cfg, voxel, pixel(frame, u, v), zh);
       end
-      vox_ok[base + n] = voxel;
+      voxels[n] = voxel;
     end
+    return voxels;
+  endfunction
+
+  function automatic void compute_block(int id);
+    logic [511:0][31:0] voxels;
+    voxels = integrate(id, frm_cfg[blk_frame[id]]);
+    for (int n = 0; n < 512; n++)
+      vox_ok[id * 512 + n] = voxels[n];
   endfunction
 
   // Expected voxels are computed at the capture of the header, once the
@@ -2992,6 +3004,254 @@ module tsdf_tb;
     check_counters("tall frame");
   endtask
 
+  // TEST: COMMITS AT THE FRAME START
+  function automatic cfg_t with_pose(cfg_t cfg, cfg_t pose);
+    for (int n = CFG_R00; n < 20; n++)
+      cfg[n] = pose[n];
+    return cfg;
+  endfunction
+
+  // Voxels of a block that come out otherwise under cfg than under the
+  // configuration of its own frame.
+  function automatic int voxels_moved(int id, cfg_t cfg);
+    logic [511:0][31:0] own;
+    logic [511:0][31:0] other;
+    int                 count;
+    own = integrate(id, frm_cfg[blk_frame[id]]);
+    other = integrate(id, cfg);
+    count = 0;
+    for (int n = 0; n < 512; n++)
+      if (own[n] != other[n])
+        count = count + 1;
+    return count;
+  endfunction
+
+  function automatic bit depth_paused(int frame);
+    return dq_data.size() > 0 && dq_frame[0] == frame && dq_gap[0] > 0;
+  endfunction
+
+  function automatic int clk_cycles(time from, time to);
+    return int'((longint'(to) - longint'(from)) / longint'(2 * half_ps));
+  endfunction
+
+  task automatic write_word(input int index, input logic [31:0] value, output time accepted);
+    reg_write(REG_SHADOW + 12'(4 * index), value);
+    shadow_img[index] = value;
+    accepted = (aw_edge > w_edge) ? aw_edge : w_edge;
+  endtask
+
+  // Polls CTRL until the held frame-start block has consumed the pending
+  // commit, then writes the next pose and its commit at once, while STATUS
+  // is polled until the block is captured. The pose goes from T2 down to
+  // R00, so that the words broadcast last are written first.
+  task automatic commit_after_snapshot(input cfg_t cfg, input bit commit_first, input string what);
+    logic [31:0] data;
+    bit          consumed;
+    bit          gave_up;
+    bit          held;
+    time         pending_at;
+    time         cleared_at;
+    time         held_at;
+    time         first_at;
+    time         commit_at;
+    time         accepted;
+    int          order [$];
+    bit          early;
+
+    // write order
+    if (commit_first)
+      order.push_back(-1);
+    for (int n = 19; n >= CFG_R00; n--) begin
+      if (shadow_img[n] !== cfg[n])
+        order.push_back(n);
+      if (n == CFG_T0 && !commit_first)
+        order.push_back(-1);
+    end
+
+    consumed = 1'b0;
+    gave_up = 1'b0;
+    held = 1'b1;
+    pending_at = 0;
+    held_at = 0;
+    fork
+      begin
+        for (int n = 0; n < 3000 && !consumed; n++) begin
+          reg_read(REG_CTRL, data);
+          if (data[0] == 1'b0) begin
+            consumed = 1'b1;
+            cleared_at = ar_edge;
+          end else begin
+            pending_at = ar_edge;
+          end
+        end
+        if (!consumed) begin
+          gave_up = 1'b1;
+          fail(S_COMMIT_FS, $sformatf("%s: CTRL.COMMIT never cleared", what));
+        end
+        for (int n = 0; n < 3000 && held && consumed; n++) begin
+          reg_read(REG_STATUS, data);
+          if (data[2] == 1'b1)
+            held_at = ar_edge;
+          else
+            held = 1'b0;
+        end
+      end
+      begin
+        wait (consumed || gave_up || sw_rule_snapshot);
+        foreach (order[n]) begin
+          if (order[n] < 0) begin
+            commit();
+            commit_at = (aw_edge > w_edge) ? aw_edge : w_edge;
+            accepted = commit_at;
+          end else begin
+            write_word(order[n], cfg[order[n]], accepted);
+          end
+          if (n == 0)
+            first_at = accepted;
+        end
+      end
+    join
+    if (gave_up)
+      return;
+
+    // FRAME_HOLD is mirrored within 4 aclk cycles, so a write accepted that
+    // long before a read that still shows it came before the capture.
+    early = 1'b0;
+    if (first_at + 8 * 2 * half_ps <= held_at)
+      early = 1'b1;
+    note($sformatf("%s: CTRL.COMMIT read set at %0d and clear at %0d", what, clk_cycles(0, pending_at),
+                   clk_cycles(0, cleared_at)));
+    note($sformatf("%s: first write, commit and last read of FRAME_HOLD set %0d, %0d and %0d cycles after the first",
+                   what, clk_cycles(pending_at, first_at), clk_cycles(pending_at, commit_at),
+                   clk_cycles(pending_at, held_at)));
+    if (held || !early)
+      fail(S_BENCH, $sformatf("%s: the first write after the snapshot was not accepted while the block was held", what));
+    reg_expect(REG_CTRL, 32'h1, 32'h1, S_COMMIT_LATE, {what, ": the commit written after the snapshot"});
+  endtask
+
+  task automatic test_commits();
+    cfg_t        cfg [4];
+    int          frame [4];
+    int          first [5];
+    int          held;
+    int          pause_row;
+    int          low_row;
+    int          moved;
+    int          mixed;
+    int          bad;
+    cfg_t        other;
+    full_rate();
+    both_reset(32);
+    axi_fast = 1'b1;
+
+    // four frames: a new frame size, intrinsics and pose at the first frame
+    // start, then only new poses
+    cfg[0] = plain_cfg(64, 64, 1'b0);
+    cfg[1] = make_cfg(96, 72, 1'b0, 4.0, 450.0, 70.0, 20.0, 8, 200, -0.08, 0.06, 0.02, -4.0, 3.0);
+    cfg[2] = with_pose(cfg[1], make_cfg(96, 72, 1'b0, 4.0, 475.0, 70.0, 20.0, 8, 200, 0.05, -0.03, -0.04, 6.0, -5.0));
+    cfg[3] = with_pose(cfg[1], make_cfg(96, 72, 1'b0, 4.0, 440.0, 70.0, 20.0, 8, 200, 0.02, 0.09, 0.05, -2.0, -6.0));
+    for (int f = 0; f < 4; f++) begin
+      frame[f] = new_frame(cfg[f], 1'b0);
+      fill_depth(frame[f], (f == 0) ? 500 : 460, 2, 2, 2);
+      first[f] = blk_header.size();
+      if (f == 0)
+        void'(grid_blocks(frame[f], -3, 3, 1, 8, 0, 0, 5, 0, INIT_RANDOM));
+      else if (f == 1)
+        void'(grid_blocks(frame[f], -3, 3, -7, 0, 0, 0, 6, 1, INIT_RANDOM));
+      else
+        void'(grid_blocks(frame[f], -3, 3, -8, 8, 0, 0, 5, f, INIT_RANDOM));
+    end
+    first[4] = blk_header.size();
+    held = first[1];
+
+    // Frame 0 keeps its last rows back until the commit of frame 1 is written.
+    pause_row = 0;
+    low_row = 1 << 20;
+    for (int id = first[0]; id < first[1]; id++) begin
+      if (header_v_hi(blk_header[id]) > pause_row)
+        pause_row = header_v_hi(blk_header[id]);
+      if (header_v_lo(blk_header[id]) < low_row)
+        low_row = header_v_lo(blk_header[id]);
+    end
+    queue_depth(frame[0], 0, pause_row, 1000000);
+    for (int f = 1; f < 4; f++)
+      queue_depth(frame[f], 0, 0, 0);
+
+    // scene checks
+    if (header_v_lo(blk_header[held]) >= low_row)
+      fail(S_BENCH, "commits: the held block's rows do not lie above every row of frame 0");
+    if (frame_width(cfg[1]) == frame_width(cfg[0]))
+      fail(S_BENCH, "commits: frames 0 and 1 have one width");
+    for (int f = 1; f < 4; f++) begin
+      moved = 0;
+      mixed = 0;
+      for (int id = first[f]; id < first[f + 1]; id++) begin
+        bad = voxels_moved(id, with_pose(cfg[f], cfg[f - 1]));
+        if (bad == 0)
+          fail(S_BENCH, $sformatf("commits: block %0d of frame %0d comes out alike under the previous pose", id, f));
+        moved = moved + bad;
+        other = cfg[f];
+        for (int n = CFG_T0; n < 20; n++)
+          other[n] = cfg[(f == 3) ? 2 : f + 1][n];
+        mixed = mixed + voxels_moved(id, other);
+      end
+      note($sformatf("commits: frame %0d, %0d blocks, voxels moved by the previous pose %0d, by other T words %0d", f,
+                     first[f + 1] - first[f], moved, mixed));
+      if (mixed == 0)
+        fail(S_BENCH, $sformatf("commits: frame %0d comes out alike with the T words of another pose", f));
+    end
+
+    // frame 0 after the reset
+    write_shadow(cfg[0]);
+    commit();
+    wait_commit_applied(400);
+    frames_released = frame[1] + 1;
+
+    // commit written while the frame-start block of frame 1 is held
+    note($sformatf("commits: frame 1 start held while frame 0 waits for row %0d", pause_row));
+    wait (frm_sent[frame[1]] > 0 || hung);
+    while (!depth_paused(frame[0]) && !hung)
+      @(negedge clk);
+    wait_clk(24);
+    reg_expect(REG_STATUS, 32'hF, 32'hD, S_STATUS, "commits: frame 1 start held, nothing pending");
+    write_shadow(cfg[1]);
+    commit();
+    reg_expect(REG_STATUS, 32'hF, 32'hF, S_COMMIT_HS, "commits: commit written while frame 1 start is held");
+    if (!depth_paused(frame[0]))
+      fail(S_BENCH, "commits: frame 0 got its last rows before the commit of frame 1 was read back");
+    foreach (dq_gap[n])
+      if (dq_gap[n] > 1000)
+        dq_gap[n] = 0;
+
+    // commit first, during the broadcast of frame 1
+    commit_after_snapshot(cfg[2], 1'b1, "commits: frame 1 start");
+    frames_released = frame[2] + 1;
+
+    // T words first, during the broadcast of frame 2
+    commit_after_snapshot(cfg[3], 1'b0, "commits: frame 2 start");
+    frames_released = frame[3] + 1;
+    wait_commit_applied(400);
+    wait_drain(20000, "commits");
+
+    // results per frame
+    for (int f = 1; f < 4; f++) begin
+      bad = 0;
+      for (int id = first[f]; id < first[f + 1]; id++)
+        if (blk_bad[id] != 0 || blk_seen_err[id] != 0)
+          bad = bad + 1;
+      if (bad != 0)
+        fail(S_SNAPSHOT, $sformatf("commits: %0d of %0d blocks of frame %0d not integrated with exactly its own pose",
+                                   bad, first[f + 1] - first[f], f));
+    end
+    if (blk_seen_err[held] != 0 || blk_bad[held] != 0)
+      fail(S_FRAME_ORDER, $sformatf("commits: held block %0d err %0d with %0d beats off frame 1's configuration", held,
+                                    blk_seen_err[held], blk_bad[held]));
+    note($sformatf("commits: di_sof of frame 1 taken at %0d, held block out from %0d", frm_depth_start[frame[1]],
+                   blk_out_first[held]));
+    axi_fast = 1'b0;
+    check_counters("commits");
+  endtask
+
   // RUN
   task automatic finish_run();
     int ambiguous;
@@ -3025,6 +3285,7 @@ module tsdf_tb;
       rng[n] = new(64'h9E37_79B9_7F4A_7C15 * 64'(longint'(seed) * 8 + longint'(n) + 1) ^ 64'hD1B5_4A32_D192_ED03);
     src_rule_frame = $test$plusargs("break_frame_rule");
     src_rule_permit = $test$plusargs("break_permit_rule");
+    sw_rule_snapshot = $test$plusargs("break_snapshot_rule");
     for (int l = 0; l < 4; l++)
       first_ready[l] = -1;
     first_beat = -1;
@@ -3045,6 +3306,7 @@ module tsdf_tb;
       "crossing": test_crossing();
       "axi":      test_axi();
       "range":    test_range();
+      "commits":  test_commits();
       default:    fail(S_BENCH, {"unknown test ", test_name});
     endcase
     wait_clk(20);
