@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=crossing",
       "+test=axi",
-      "+test=range"
+      "+test=range",
+      "+test=commits"
     ],
     "timescale": "1ps/1ps"
   },
