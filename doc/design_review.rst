@@ -225,7 +225,11 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - medium
      - One-cycle snapshot of the shadow set, only the consumed commit
        cleared, and the order broadcast, restart, capture.
-     - not yet covered: the testbench has no case of a commit written after the snapshot or while a frame-start block is held
+     - ``commits`` run (a commit written while a frame-start block waits for
+       the last rows of its frame, with a new width; the next pose and its
+       commit written as soon as each snapshot has cleared ``CTRL.COMMIT``,
+       the first write before the capture, once with the commit first and
+       once with ``T2`` to ``T0`` first)
    * - S14
      - A second commit before the first block changed ``FRAME`` under a
        window already being loaded.
