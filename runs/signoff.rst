@@ -1,7 +1,53 @@
 Sign-off runs
 =============
 
-Partitions' drop fed at the top's landings (commit e2cf529, run 57's partitions)
+Lane, whole run on run 60 (commit 44587f5)
+------------------------------------------
+
+``signoff run signoff/tsdf_lane.toml -j 4`` on run 60's lane, whose layout the CI
+rehearsal of commit 2dc3872 repeated byte for byte in its DEF, with the drop sources at
+the landings of the top's grid of run 66, which has the VSS row at 4.5 um. An earlier
+start of the same run was killed by the machine running out of memory, with other runs
+beside it, and gave no verdict.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, lvs, macros, equiv, electrical,
+         parasitics, corners, slack, crossings, bench, power, coverage, routing,
+         exceptions, clocks, constrained, sdc, gatesim, drc, rtl, record, ...
+   ERROR rebuilt      0 of 1 items passed, 0 s
+         error run: rebuilt.built: there is no file build/tsdf_lane/power.toml
+   FAIL  ir           2 of 3 items passed, 4303 s
+         fail pending/drop/VSS: nothing fails under the pending row tsdf_lane:ir:drop/VSS: remove the row
+   PASS  drc          3 of 3 items passed, 4630 s
+         note: the deck ran on 71 of the die's 351 windows; --seed draws others
+   figures: power_mw=116.05 setup_slack_ns=0.016461 hold_slack_ns=0.00499 die_area_um2=33796
+   SIGNOFF FAIL tsdf_lane (not signed off): 28 passed; failed: ir, rebuilt; not applicable:
+            frozen, antenna, levels, faults
+
+Both failures are of the project's making, not of the layout. The built copy of the
+drop sources, which ``make signoff`` writes before it starts the runs, had not been
+built for this run; it was built afterwards and equals the committed copy. The VSS row
+at the die's foot took the lane's VSS drop from 1.04% to 0.37%, so the pending row
+for it had nothing under it and was removed after the run. The drop items themselves pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst place
+   * - VDD
+     - 0.497% (3.48 mV, at most 1%)
+     - clkbuf_0_clk (262.87, 0.81)
+   * - VSS
+     - 0.368% (2.57 mV)
+     - the SRAM of ``g_sram[0]`` (8.36, 106.99)
+
+Setup at SS reads +16.5 ps and hold +5.0 ps in sign-off (the flow's report +12.2 ps and
++5.7 ps). No whole run of the lane has been made since, so the lane is not signed off.
+
+Partitions' drop fed at the top's landings (commit e70bf5c, run 57's partitions)
 --------------------------------------------------------------------------------
 
 The partitions' drop analyses took their whole supply straps as pins, while the top feeds
