@@ -490,11 +490,13 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        upper bound that leaves out its M5 mesh.
      - medium
      - Each partition's analysis is fed at the landings, its power sources,
-       with no change to its grid. The drops then exceed the 1.0% share at
-       the lanes' foot and at ``u_depth``'s ends, and are listed in
-       ``signoff/pending``.
+       with no change to its grid. The drops then exceeded the 1.0% share at
+       the lanes' foot and at ``u_depth``'s ends. The top's VSS rows of M8 now
+       start at the die's foot (run 66), and the lane reads 0.50% and 0.37%.
+       ``u_depth``'s ends, where no top strap of one rail crosses, stay open
+       in ``signoff/pending``.
      - the rebuilt check on the sources; ``--only ir`` on run 57's
-       partitions
+       partitions; the lane's whole run on run 60
    * - W3
      - The Power section named only M8 and M9 at the top, so the top's own
        cells had no stated feed, and the keep-out cuts the hub's rails.
