@@ -1,6 +1,65 @@
 Sign-off runs
 =============
 
+u_depth, whole run on run 65 (commit 672b3bb)
+---------------------------------------------
+
+``signoff run signoff/tsdf_depth.toml -j 4`` on run 65's u_depth, whose layout the CI
+rehearsal of commit 2dc3872 repeated byte for byte in its DEF, with its drop sources at
+the landings of the top's M9 straps.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1216 s
+         fail setup/func/SS: -0.032922 ns (at least 0), g_port[4].u_req.slot_q[0][16]$_DFFE_PP_/QN
+              to g_bank[10].u_bank.ce_q$_DFF_P_/D; 98 of 23105 endpoints miss, by 0.9704 ns in all
+   OPEN  ir           0 of 2 items passed, 2098 s
+         fail drop/VDD: 1.1716 % (at most 1), 8.2 mV at g_bank[0].u_bank.u_ram.u_ram (8.36, 76.944)
+         fail drop/VSS: 1.8779 % (at most 1), 13.1 mV at g_bank[15].u_bank.u_ram.u_ram (433.688, 76.944)
+   PASS  drc          3 of 3 items passed, 2693 s
+         note: the deck ran on 108 of the die's 540 windows; --seed draws others
+   figures: power_mw=168.34 setup_slack_ns=-0.032922 hold_slack_ns=0.008267 die_area_um2=52673
+   SIGNOFF OPEN tsdf_depth (not signed off): 28 passed; open: ir, slack; not applicable:
+            frozen, antenna, levels, faults
+
+Setup reads -32.9 ps against -29.7 ps on run 57, on the same class of paths (the flow's
+report reads -35.8 ps). The drop is as on run 57's u_depth, since the landings and the
+partition's grid are unchanged: no VDD strap of the top crosses the first 19.8 um from
+its west edge, and the last VSS strap ends 26.6 um short of its east edge.
+
+Top, partial run on run 66 (commit 672b3bb)
+-------------------------------------------
+
+``signoff run signoff/tsdf_top.toml --only`` every check but bench, coverage, mutants
+and drc (which take the longest and were run elsewhere or not at all this time), on run
+66's top with run 60's lanes and run 65's u_depth. u_depth's whole run was in progress
+beside it, so its report held no power, and the top counted u_depth at the Liberty
+figure only: the power (528.3 mW against 696.9 mW on run 57) and the drop below are
+therefore too low and are not taken as results.
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 966 s
+         fail setup/func/SS: -0.014072 ns (at least 0), bo_ready to u_bo_io.filled$_DFF_P_/D;
+              8 of 39844 endpoints miss, by 0.06186 ns in all
+         fail min_period/func/SS: -0.036032 ns (at least 0), u_depth/clk [open]
+   FAIL  clocks       13 of 16 items passed, 1976 s
+         fail port_skew/func/SS/clk: 0.056165 ns (at most 0.037035), u_bo_io.count[0]$_DFF_P_/CLK
+              at 0.6381, mean 0.5819; 4 of 776 port registers over
+   PASS  ir           2 of 2 items passed, 2184 s (u_depth's power left out, see above)
+   ERROR goals        2 of 3 items passed, 0 s (bench not run, so no throughput figure)
+   figures: die_area_um2=2.3894e+05 setup_slack_ns=-0.014072 hold_slack_ns=0.008429
+   SIGNOFF FAIL tsdf_top (not signed off): 22 passed; failed: slack, clocks, goals; not run:
+            bench, coverage, mutants, frozen, antenna, drc, levels, faults, record
+
+The 22 checks that pass include lvs, gatesim, equiv, crossings, routing, electrical,
+placement and the die-area goal on the 3:2 die. Both new failures sit at the output
+stream's control registers in the hub: ``bo_ready`` crosses the lane channel from its
+west pin to them (the flow reads -17.3 ps), and the clock of the count registers arrives
+56 ps after the mean, over the 5% that port registers may stray. Both are in
+``signoff/pending``. The drc of the top, with the abstracts that keep the supply metal
+past the partitions' outlines, has not run on any layout since run 57.
+
 Lane, whole run on run 60 (commit 44587f5)
 ------------------------------------------
 
