@@ -212,8 +212,9 @@ of ``signoff/pending`` and the gaps of this note:
      - run
    * - drc of the top
      - run 57's marker came from supply metal past ``u_depth``'s outline that its abstract
-       hid; the abstracts keep it as blockage since, and sign-off's drc has not run again
-     - 57, 62
+       hid; the abstracts keep it as blockage since, and the drc of run 66 finds no marker
+       in its 480 windows
+     - 57, 66
    * - drc coverage
      - the deck ran on 480 of the top's 2,400 windows and 108 of ``u_depth``'s 540, and
        markers of rules that stock blocks break are not judged

@@ -53,12 +53,24 @@ therefore too low and are not taken as results.
             bench, coverage, mutants, frozen, antenna, drc, levels, faults, record
 
 The 22 checks that pass include lvs, gatesim, equiv, crossings, routing, electrical,
-placement and the die-area goal on the 3:2 die. Both new failures sit at the output
+placement and the die-area goal on the 3:2 die. ``signoff run signoff/tsdf_top.toml --only drc -j 12`` on the same layout, with the
+default draw of windows, took 64 min:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3827 s
+         fail pending/rule/M3.S.6: nothing fails under the pending row tsdf_top:drc:rule/M3.S.6: remove the row
+         note: the deck ran on 480 of the die's 2400 windows; --seed draws others
+         note: 320084 markers lie in 16 rules that stock blocks break too, and are not judged
+
+No rule that stock blocks keep is broken in these windows, so the pending row of run 57's
+marker was removed. A run with another ``--seed`` was not made.
+
+Both new failures sit at the output
 stream's control registers in the hub: ``bo_ready`` crosses the lane channel from its
 west pin to them (the flow reads -17.3 ps), and the clock of the count registers arrives
 56 ps after the mean, over the 5% that port registers may stray. Both are in
-``signoff/pending``. The drc of the top, with the abstracts that keep the supply metal
-past the partitions' outlines, has not run on any layout since run 57.
+``signoff/pending``.
 
 Lane, whole run on run 60 (commit 44587f5)
 ------------------------------------------
