@@ -132,7 +132,8 @@ Supplies
 --------
 
 VDD and VSS each come in through a square grid of bumps at 50 um, VDD offset by 25 um
-from VSS in both directions. Each 16 um bump lands on two 2 um M9 straps of its rail, and
+from VSS in both directions. The VSS bumps stand at 15.9 um plus multiples of 50 um in x
+and in y from the die's south-west corner. Each 16 um bump lands on two 2 um M9 straps of its rail, and
 the grid below is described in Cichlid-TSDF plan, section Power. The drop limit of 3%
 per rail counts from the bumps down, 2.0% in the top and 1.0% in each partition, so the
 package and the SoC grid ahead of the bumps are outside it.

@@ -279,7 +279,12 @@ sources. M9 is at most 2 um wide in the layout rules, so a bump's 16 um
 footprint lands on two 2 um M9 straps of its rail, 6 um apart, rather than
 on a pad of its own, and one more strap on each side of the footprint makes
 four a column. The sources are the centres of the two straps under each
-bump. M8 rows 1.6 um wide alternate between the rails every 5.4 um.
+bump. A VSS column stands on ``u_depth``'s centre line (365.9 um from the
+west edge), so that both ends of ``u_depth`` lie at the same place in the
+pattern, within 6 um of a VDD strap and 11 um of a VSS strap. With the
+columns at 0 and 25 um, ``u_depth``'s first 19.8 um crossed no VDD strap and
+its last 26.6 um no VSS strap, and its own drop at its end SRAMs was 1.17%
+and 1.88% against its 1.0% share. M8 rows 1.6 um wide alternate between the rails every 5.4 um.
 They lie in the gaps between ``u_depth``'s pairs of M6 supply straps, so
 that the rows beside ``u_depth`` can be carried over its east end to the
 strip east of it, where no bump fits. The numbers are kept in one place

@@ -3,7 +3,11 @@
 # partitions' abstracts, whose supply pins are cut to the places where the top's via
 # stacks land on them.
 #
-# Bump columns of one rail stand 50 um apart, VDD offset by 25 um from VSS. Four 2 um
+# Bump columns of one rail stand 50 um apart, VDD offset by 25 um from VSS. A VSS column
+# stands on u_depth's centre line (365.9 um), so both of its ends lie at the same place in
+# the pattern, within 6 um of a VDD strap and 12 um of a VSS strap. With columns at 0 and
+# 25 um, u_depth's first 19.8 um had no VDD strap and its last 26.6 um no VSS strap, and
+# its drop there was 1.17% and 1.88% against its 1.0% share (run 57). Four 2 um
 # M9 straps of the column's rail run under each column: two under the 16 um bump and one
 # on each side of it. M9 is at most 2 um wide, so the bump lands on its two straps rather
 # than on a pad of its own. With less than 3 um between straps the grid generator left
@@ -15,7 +19,7 @@
 set ::top_grid [dict create \
   m9_width 2.0 m9_pitch 50.0 m9_offsets {-9.5 -3.0 3.0 9.5} \
   bump_pad 16.0 bump_straps {-3.0 3.0} \
-  columns {VDD 25.0 VSS 0.0} \
+  columns {VDD 40.9 VSS 15.9} \
   m8_width 1.6 m8_pitch 10.8 \
   depth_m6_offset 0.369 depth_m6_pitch 5.4 depth_m6_pair 0.672]
 
@@ -46,4 +50,15 @@ proc ::top_m9_centres {net width} {
     }
   }
   return $centres
+}
+
+# The VSS column on u_depth's centre line, as above; a new floorplan needs new columns.
+proc ::check_columns {} {
+  set plan [dict get $::floorplan tsdf_top]
+  set centre [expr {[lindex [dict get $plan depth] 0] + [dict get $::floorplan tsdf_depth width] / 2}]
+  set pitch [dict get $::top_grid m9_pitch]
+  set off [expr {fmod($centre - [dict get $::top_grid columns VSS], $pitch)}]
+  if {min($off, $pitch - $off) > 0.1} {
+    utl::error FLW 956 [format "top grid: no VSS column on u_depth's centre line (%.3f um)" $centre]
+  }
 }

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/util.tcl
 source $::env(FLOW_DIR)/tsdf_top/grid.tcl
+::check_columns
 
 # SUPPLIES
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
