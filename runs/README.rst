@@ -743,6 +743,26 @@ is an estimate.
      - 0
      - 12,893.5
      - `Corner sessions, a 3:2 die and the partitions' edges <corner_sessions.rst>`_
+   * - 67
+     - tsdf_top
+     - GDS
+     - -105.2
+     - -23,361.4
+     - 9.5
+     - 993 tracks on 906 edges
+     - 0
+     - 13,562.6
+     - `Bump columns over u_depth <bump_columns.rst>`_
+   * - 68
+     - tsdf_top
+     - GDS
+     - -34.3
+     - -633.8
+     - 10.1
+     - 761 tracks on 692 edges
+     - 0
+     - 13,451.7
+     - `Bump columns over u_depth <bump_columns.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -777,3 +797,6 @@ constraints after the parasitics, so its routed reports count port budgets from 
 register than before (``port_budget_reference.rst``); run 57 is the state of the commit
 that makes that change. Run 58's overflow and DRC count were overwritten when run 57
 was built again.
+Runs 67 and 68 were built on main from an empty ``build/``, with the partitions of runs
+60 and 65 rebuilt byte for byte. Run 67 moved the output stream's control registers and
+was taken back; run 68 is the state of commit d4f1284.
