@@ -10,7 +10,9 @@ outline and return path (T1 to T8), and by a fresh reviewer of the grant-loop
 change to ``u_depth`` made after the freeze (U1 to U9), and by a fresh
 reviewer of the top grid's feed of the strip east of ``u_depth`` (V1 to V5),
 and by a fresh reviewer of the top grid within the layout rules, the cut
-partition pins and the spaced wires over the lanes (W1 to W5).
+partition pins and the spaced wires over the lanes (W1 to W5), and by a
+fresh reviewer of the bump columns moved onto ``u_depth``'s centre line
+(X1 to X6).
 Each row gives the failing case that was shown, its severity, the fix now
 in the plan or the interface specification, and the test or run that
 covers it. Test names are testbench runs (``+test=NAME``) or model checks.
@@ -493,10 +495,12 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        with no change to its grid. The drops then exceeded the 1.0% share at
        the lanes' foot and at ``u_depth``'s ends. The top's VSS rows of M8 now
        start at the die's foot (run 66), and the lane reads 0.50% and 0.37%.
-       ``u_depth``'s ends, where no top strap of one rail crosses, stay open
-       in ``signoff/pending``.
+       At ``u_depth``'s ends no top strap of one rail crossed within 19.8 and
+       26.6 um. A VSS bump column now stands on its centre line (run 68), and
+       it reads 0.82% and 0.88%.
      - the rebuilt check on the sources; ``--only ir`` on run 57's
-       partitions; the lane's whole run on run 60
+       partitions; the lane's whole run on run 60; ``--only power,ir`` on
+       run 65's ``u_depth`` with run 68's landings
    * - W3
      - The Power section named only M8 and M9 at the top, so the top's own
        cells had no stated feed, and the keep-out cuts the hub's rails.
@@ -521,3 +525,53 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        times the least spacing instead, which takes two tracks a net; run 53
        routed with 483 tracks of overflow on 424 edges (run 48: 418 on 409).
      - run 53
+   * - X1
+     - The ends of ``u_depth`` match in straps but not in bumps. The VDD
+       column at 590.9 um has no bump, since one would end at 598.9 um on a
+       598.752 um die, so the VDD strap at its east end is fed over M8 from
+       bumps 43.2 um away (9.1 um before), and the east strip's nearest VDD
+       bump moved from 20.8 to 54.9 um.
+     - medium
+     - Not changed in this pass. Shifting both columns by -0.2 um would fit
+       that bump and give 96 VDD bumps, at the cost of another top run. The
+       top's own share is what this case moves, and its drop analysis on
+       run 68 judges it.
+     - the top's ``--only power,ir`` on run 68
+   * - X2
+     - The grid script's check held only that a VSS column lay within 0.1 um
+       of ``u_depth``'s centre line, not what the rule is for, and would have
+       refused the shift of X1.
+     - medium
+     - It now checks that each end of ``u_depth`` has a whole strap of each
+       rail within 12 um; the old columns fail it at 20.8 um.
+     - the grid script, seen to fail on the old columns
+   * - X3
+     - The plan said 11 um to a VSS strap where the distance is 11.7 um.
+     - low
+     - The plan says 12 um, as the grid script does.
+     - none needed
+   * - X4
+     - The top's DEF holds one VDD strap on M9 at 1.3 um over the west strip
+       that the pattern does not give, 3.1 um from the next VSS strap, near
+       the 3 um at which the grid generator dropped straps before.
+     - low
+     - Left as it is, since no partition lands on it. A shift as in X1
+       would take the gap under 3 um and needs the grid script to place only
+       the pattern's straps first.
+     - the top's grid and drc checks
+   * - X5
+     - The plan said the foot row of lanes has the straps that run farthest
+       past their last landing. That holds for VDD only; for VSS the upper
+       row's first landing is 6.6 um above the lane's foot, against at most
+       5.0 um in the foot row.
+     - low
+     - The plan now says so. The upper row's VSS landings have not been
+       analysed; by a uniform-load estimate that end stays below the VDD
+       case that was analysed.
+     - open
+   * - X6
+     - The plan's Measured size section said the outline was not yet frozen,
+       against the Floorplan section.
+     - low
+     - The sentence is gone.
+     - none needed

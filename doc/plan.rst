@@ -281,7 +281,7 @@ on a pad of its own, and one more strap on each side of the footprint makes
 four a column. The sources are the centres of the two straps under each
 bump. A VSS column stands on ``u_depth``'s centre line (365.9 um from the
 west edge), so that both ends of ``u_depth`` lie at the same place in the
-pattern, within 6 um of a VDD strap and 11 um of a VSS strap. With the
+pattern, within 6 um of a VDD strap and 12 um of a VSS strap. With the
 columns at 0 and 25 um, ``u_depth``'s first 19.8 um crossed no VDD strap and
 its last 26.6 um no VSS strap, and its own drop at its end SRAMs was 1.17%
 and 1.88% against its 1.0% share. M8 rows 1.6 um wide alternate between the rails every 5.4 um.
@@ -305,8 +305,10 @@ whole number of M8 periods, so the lanes' one abstract has the landings of
 both rows, and in each lane half of them carry no stack. Each partition's
 own drop analysis is fed at the same landings, so the straps between them
 count in the partition's share. The lanes are analysed with the landings of
-the row at the foot of the die, whose straps run farther past their last
-landing.
+the row at the foot of the die, whose VDD straps run farther past their
+last landing (up to 10.4 um against 8.2 um in the upper row). For VSS the
+upper row's first landing stands 6.6 um above the lane's foot, against at
+most 5.0 um in the foot row, and that row has not been analysed.
 
 The 3% static IR drop limit of each rail is shared as 2.0% at the top
 (bumps to partition pins and top cells) and 1.0% inside each partition,
@@ -478,8 +480,7 @@ context store and a 32-slot reorder buffer, and each multiplier is
 pipelined to 600 ps. The lane at about 110,000 synthesized cells is at the
 size that the sign-off command is known to fit on this machine in one
 level, so a whole sign-off run of the lane is a risk to watch. The
-outline follows the measured areas (Floorplan above) and is not yet
-frozen.
+outline follows the measured areas (Floorplan above).
 
 Verification and sign-off
 -------------------------

@@ -52,13 +52,21 @@ proc ::top_m9_centres {net width} {
   return $centres
 }
 
-# The VSS column on u_depth's centre line, as above; a new floorplan needs new columns.
+# Each end of u_depth needs a whole M9 strap of each rail within 12 um, as above; a new
+# floorplan needs new columns.
 proc ::check_columns {} {
   set plan [dict get $::floorplan tsdf_top]
-  set centre [expr {[lindex [dict get $plan depth] 0] + [dict get $::floorplan tsdf_depth width] / 2}]
-  set pitch [dict get $::top_grid m9_pitch]
-  set off [expr {fmod($centre - [dict get $::top_grid columns VSS], $pitch)}]
-  if {min($off, $pitch - $off) > 0.1} {
-    utl::error FLW 956 [format "top grid: no VSS column on u_depth's centre line (%.3f um)" $centre]
+  set west [lindex [dict get $plan depth] 0]
+  set east [expr {$west + [dict get $::floorplan tsdf_depth width]}]
+  set half [expr {[dict get $::top_grid m9_width] / 2}]
+  foreach net {VDD VSS} {
+    set inside [lmap centre [::top_m9_centres $net [dict get $plan width]] {
+      if {$centre - $half < $west || $centre + $half > $east} continue
+      set centre
+    }]
+    set ends [list [expr {[tcl::mathfunc::min {*}$inside] - $west}] [expr {$east - [tcl::mathfunc::max {*}$inside]}]]
+    if {[tcl::mathfunc::max {*}$ends] > 12.0} {
+      utl::error FLW 956 [format "top grid: %s strap %.1f um from an end of u_depth, at most 12 um" $net [tcl::mathfunc::max {*}$ends]]
+    }
   }
 }
