@@ -1,6 +1,31 @@
 Sign-off runs
 =============
 
+Lane, release run on run 60 (commit fde3b50)
+--------------------------------------------
+
+``signoff run signoff/tsdf_lane.toml --release -j 6`` on run 60's lane (final DEF sha256
+``6fbf1c0cf865``), rebuilt from an empty ``build/``, with its drop sources at the top's
+landings. The lane's own files are the same through commit d8d4048. It took 68 min, and
+every check passed under the release bars, with nothing pending:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 995 s
+   PASS  drc          3 of 3 items passed, 3680 s
+         note: the deck ran on 71 of the die's 351 windows; --seed draws others
+         note: 40317 markers lie in 9 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 3936 s
+   PASS  mutants      2 of 2 items passed, 4042 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_throughput_permille=976 synth_cells=1.1002e+05 die_area_um2=33796
+            power_mw=116.05 period_ns=0.7407 setup_slack_ns=0.016461 hold_slack_ns=0.00499
+   SIGNOFF PASS tsdf_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup is +16.5 ps at SS (``ld_user[45]`` to its input register), hold +5.0 ps at FF (a
+scan input to the first flop of a chain), drop 0.50% on VDD and 0.37% on VSS, mutants
+26 of 30 and 19 of 20, lines and branches 100%.
+
 u_depth, whole run on run 65 (commit 672b3bb)
 ---------------------------------------------
 
