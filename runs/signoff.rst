@@ -26,6 +26,30 @@ Setup is +16.5 ps at SS (``ld_user[45]`` to its input register), hold +5.0 ps at
 scan input to the first flop of a chain), drop 0.50% on VDD and 0.37% on VSS, mutants
 26 of 30 and 19 of 20, lines and branches 100%.
 
+u_depth, whole run on run 65 with run 68's landings (commit 1ec538f)
+-------------------------------------------------------------------
+
+``signoff run signoff/tsdf_depth.toml -j 6`` on run 65's u_depth (DEF sha256
+``4c42b1a2a763``), with its drop sources at the landings of the top's M9 straps under
+the bump columns of run 68 (``runs/bump_columns.rst``). It took 47 min. Only setup is
+open, on the same paths as before; the drop now passes on both rails:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 981 s
+         fail setup/func/SS: -0.032922 ns (at least 0), g_port[4].u_req.slot_q[0][16]$_DFFE_PP_/QN
+              to g_bank[10].u_bank.ce_q$_DFF_P_/D; 98 of 23105 endpoints miss, by 0.9704 ns in all
+   PASS  ir           2 of 2 items passed, 2300 s
+   PASS  drc          3 of 3 items passed, 2603 s
+         note: the deck ran on 108 of the die's 540 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2820 s
+   figures: power_mw=168.34 setup_slack_ns=-0.032922 hold_slack_ns=0.008267 die_area_um2=52673
+   SIGNOFF OPEN tsdf_depth (not signed off): 29 passed; open: slack; not applicable:
+            frozen, antenna, levels, faults
+
+The drop is 0.82% on VDD (5.74 mV at ``g_bank[4]``) and 0.88% on VSS (6.15 mV at
+``g_bank[1]``), against 1.17% and 1.88% with the old columns.
+
 u_depth, whole run on run 65 (commit 672b3bb)
 ---------------------------------------------
 
