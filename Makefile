@@ -117,7 +117,7 @@ $(1)-place: $(BUILD)/$(1)/report.done
 $(1)-abstract: $(BUILD)/$(1)/abstract.done
 
 $(BUILD)/$(1)/synth.key: FORCE $(SOURCES) $(filter $(BUILD)/%,$(SYNTH_LIBS_$(1)))
-	@python3 scripts/stamp.py $$@ $(SOURCES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk \
+	@python3 scripts/stamp.py $$@ $(SOURCES) constraints/$(1).sdc constraints/budgets.tcl tools/synth.tcl tools/tools.mk \
 	  $(filter $(BUILD)/%,$(SYNTH_LIBS_$(1))) $(BLOCK_LEFS_$(1)) -- $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1)) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.key
@@ -126,13 +126,14 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.key
 	mkdir -p $(call RESULTS,$(1)) $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 	cp $(BUILD)/$(1)/synth/netlist.v $(call RESULTS,$(1))/1_2_yosys.v
 	cp constraints/$(1).sdc $(call RESULTS,$(1))/1_2_yosys.sdc
+	cp constraints/budgets.tcl $(call RESULTS,$(1))/budgets.tcl
 	$(call ORFS,$(1)) do-1_synth > $(BUILD)/$(1)/synth/load.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/load.log; exit 1; }
 	cp $(call RESULTS,$(1))/1_synth.odb $(BUILD)/$(1)/synth.odb
 	touch $$@
 
 $(BUILD)/$(1)/floorplan.key: FORCE $(BUILD)/$(1)/synth.done $(BUILD)/flow/floorplan.tcl $(if $(filter tsdf_top,$(1)),$(BUILD)/tsdf_lane/abstract.done $(BUILD)/tsdf_depth/abstract.done)
 	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/synth/netlist.v $(BLOCK_LEFS_$(1)) $(BUILD)/flow/floorplan.tcl \
-	  $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(1)/*) constraints/$(1).sdc \
+	  $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(1)/*) constraints/$(1).sdc constraints/budgets.tcl \
 	  $(if $(filter tsdf_top,$(1)),$(BUILD)/tsdf_lane/abstract.key $(BUILD)/tsdf_depth/abstract.key) -- $(DONT_USE) serial
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.key
@@ -156,7 +157,7 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.key
 	touch $$@
 
 $(BUILD)/$(1)/report.key: FORCE $(BUILD)/$(1)/place.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/place.key flow/report.tcl flow/session.tcl constraints/$(1).sdc \
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/place.key flow/report.tcl flow/session.tcl constraints/$(1).sdc constraints/budgets.tcl \
 	  $(filter $(BUILD)/%,$(SESSION_LIBS_$(1)))
 
 $(BUILD)/$(1)/report.done: $(BUILD)/$(1)/report.key
@@ -205,7 +206,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.key
 # ECO
 # The last repairs run on the routed database, timed on extracted parasitics.
 $(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc $(ECO_ROUTED_REPAIR_TCL) tools/repair.tcl -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES)
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc constraints/budgets.tcl $(ECO_ROUTED_REPAIR_TCL) tools/repair.tcl -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES)
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	@echo "== $(1): ECO"
@@ -244,7 +245,7 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.key
 # ROUTED REPORTS
 # The final database at the slow and the fast corner, on its extracted parasitics.
 $(BUILD)/$(1)/final_report.key: FORCE $(BUILD)/$(1)/final.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/final.key flow/report.tcl flow/session.tcl constraints/$(1).sdc \
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/final.key flow/report.tcl flow/session.tcl constraints/$(1).sdc constraints/budgets.tcl \
 	  $(filter $(BUILD)/%,$(SESSION_LIBS_$(1)))
 
 $(BUILD)/$(1)/final_report.done: $(BUILD)/$(1)/final_report.key
@@ -279,7 +280,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 define abstract_rules
 $(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/final.done
 	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/final.key flow/abstract.tcl flow/session.tcl flow/tsdf_top/grid.tcl \
-	  $(BUILD)/flow/floorplan.tcl constraints/$(1).sdc
+	  $(BUILD)/flow/floorplan.tcl constraints/$(1).sdc constraints/budgets.tcl
 
 $(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/abstract.key
 	@echo "== $(1): abstract"

@@ -30,7 +30,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
-set inputs [all_inputs -no_clocks]
 # Abstract views are written without a driving cell, which would else be counted into every arc.
 if {![info exists ::env(SDC_VIEW)] || $::env(SDC_VIEW) ne "abstract"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -38,11 +37,6 @@ if {![info exists ::env(SDC_VIEW)] || $::env(SDC_VIEW) ne "abstract"} {
 set_load 4 [all_outputs]
 
 # PARTITION PORTS
-# Every port has a register at the pin, and the top gets 65% of the period.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set budget [expr {0.65 * $period}]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+source [file join [file dirname [info script]] budgets.tcl]
+::apply_port_budgets tsdf_lane [at_mean_arrival clk] $period

@@ -353,7 +353,9 @@ port, which leaves 259 ps for its register and pin wire. Of the 481.5 ps the
 top keeps 60 ps for clock skew between the two port registers, so its own
 wire and station path has 421 ps. Hold is closed inside each partition
 against an external minimum delay of 0 ps. One set holds for all four lane
-placements, mirrored or not, and another for ``u_depth``. Budgets count from the mean
+placements, mirrored or not, and another for ``u_depth``. Both stand by port
+group in ``constraints/budgets.tcl``, which the partitions' constraints and
+the flat timing script read. Budgets count from the mean
 clock arrival at the registers. The top's tree balances its stations to the
 partitions' register arrivals, and registers at communicating ports of
 different partitions stay within 120 ps of each other.
