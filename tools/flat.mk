@@ -55,7 +55,7 @@ $(foreach level,$(LEVELS),$(FLAT_DIR)/place/$(level).v): $(FLAT_DIR)/place/%.v: 
 # A session took 12 to 16 seconds and 2.4 GB on the placed data with ideal clocks.
 define flat_session
 $(FLAT_DIR)/$(1)_$(2).key: FORCE $(call flat_inputs,$(2))
-	@python3 scripts/stamp.py $$@ $(call flat_inputs,$(2)) flow/flat_timing.tcl constraints/tsdf_top.sdc \
+	@python3 scripts/stamp.py $$@ $(call flat_inputs,$(2)) flow/flat_timing.tcl constraints/tsdf_top.sdc constraints/budgets.tcl \
 	  tools/flat.mk -- $$(call corner_libs,$(2)) $$(RAM_LIBS) $(FLAT_CLOCKS)
 
 $(FLAT_DIR)/$(1)_$(2)/timing.rpt: $(FLAT_DIR)/$(1)_$(2).key
@@ -66,7 +66,7 @@ $(FLAT_DIR)/$(1)_$(2)/timing.rpt: $(FLAT_DIR)/$(1)_$(2).key
 	  FLAT_NETLISTS="$(foreach level,$(LEVELS),$(FLAT_NETLIST_$(level)))" FLAT_TOP=tsdf_top \
 	  FLAT_BLOCK_SPEFS="$(foreach level,$(PARTITIONS),$(level) $(call flat_spef,$(level),$(2)))" \
 	  FLAT_TOP_SPEF=$(call flat_spef,tsdf_top,$(2)) FLAT_LANE_BLOCK=tsdf_lane FLAT_DEPTH_BLOCK=tsdf_depth \
-	  FLAT_SDC=$(PROJECT)/constraints/tsdf_top.sdc SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_SDC=$(PROJECT)/constraints/tsdf_top.sdc FLAT_BUDGETS=$(PROJECT)/constraints/budgets.tcl SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
 	  $(PNR) flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)/session.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/$(1)_$(2)/session.log; exit 1; }
