@@ -355,7 +355,92 @@ wire and station path has 421 ps. Hold is closed inside each partition
 against an external minimum delay of 0 ps. One set holds for all four lane
 placements, mirrored or not, and another for ``u_depth``. Both stand by port
 group in ``constraints/budgets.tcl``, which the partitions' constraints and
-the flat timing script read. Budgets count from the mean
+the flat timing script read.
+
+Flat timing on the layouts of runs 60, 65 and 68 gives each group's worst
+slack through its pins (setup at SS and hold at FF, in ps). Every group
+holds in every placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane group
+     - pins
+     - ``u_lane0`` (R0)
+     - ``u_lane1`` (R0)
+     - ``u_lane2`` (MY)
+     - ``u_lane3`` (MY)
+   * - load (``ld_*``)
+     - 124
+     - 64.1 / 50.2
+     - 62.5 / 55.1
+     - 64.3 / 47.9
+     - 71.8 / 47.1
+   * - admission (``adm_*``)
+     - 3
+     - 87.0 / 199.0
+     - 273.4 / 71.5
+     - 122.4 / 127.5
+     - 234.4 / 67.3
+   * - drain (``dn_*``)
+     - 105
+     - 110.0 / 41.2
+     - 256.1 / 42.7
+     - 111.8 / 41.5
+     - 267.7 / 39.5
+   * - configuration (``cf_*``)
+     - 38
+     - 311.6 / 51.3
+     - 227.7 / 49.3
+     - 308.6 / 47.9
+     - 333.5 / 44.2
+   * - depth request (``rq_*``)
+     - 52
+     - 115.4 / 99.7
+     - 150.5 / 54.3
+     - 59.7 / 105.4
+     - 271.4 / 52.7
+   * - depth response (``rs_*``)
+     - 88
+     - 67.3 / 114.8
+     - 161.5 / 93.7
+     - 127.6 / 75.4
+     - 171.0 / 53.9
+   * - reset and scan
+     - 10
+     - 379.1 / 71.0
+     - 341.1 / 84.0
+     - 375.8 / 65.0
+     - 357.2 / 80.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_depth`` group
+     - pins
+     - setup at SS / hold at FF
+   * - request (``rq_*``)
+     - 208
+     - 145.2 / 31.1
+   * - response (``rs_*``)
+     - 352
+     - 120.4 / 52.5
+   * - depth load (``dl_*``)
+     - 131
+     - 356.8 / 50.3
+   * - window (``win_*``)
+     - 22
+     - 243.8 / 53.9
+   * - configuration (``cf_*``)
+     - 38
+     - 85.3 / 83.5
+   * - reset and scan
+     - 10
+     - 443.7 / 43.4
+
+The figures are ``build/flat/func_SS/port_groups.rpt`` and
+``build/flat/func_FF/port_groups.rpt`` of ``make flat`` on this commit
+with the budget file, whose final DEFs equal those of runs 60, 65 and 68. Budgets count from the mean
 clock arrival at the registers. The top's tree balances its stations to the
 partitions' register arrivals, and registers at communicating ports of
 different partitions stay within 120 ps of each other.

@@ -117,6 +117,37 @@ report_checks -path_delay min -group_path_count 20 -format end >> $out/paths.rpt
 report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 1 >> $out/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 1 >> $out/paths.rpt
 
+# PORT GROUPS
+# The worst setup and hold slack through each port group of every partition copy, by the
+# groups of the budget file, so that each group's margin shows in every placement.
+source $::env(FLAT_BUDGETS)
+set groups [open $out/port_groups.rpt w]
+puts $groups "instance group pins setup_ps hold_ps"
+foreach inst [lsort [dict keys $partitions]] {
+  dict for {group spec} [dict get $::port_budgets [dict get $partitions $inst]] {
+    set pins {}
+    foreach pattern [dict get $spec ports] {
+      lappend pins {*}[get_pins -quiet $inst/$pattern]
+    }
+    if {![llength $pins]} {
+      error "port groups: $group matches no pin of $inst"
+    }
+    set slacks {}
+    foreach delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]
+    }
+    puts $groups [format "%s %s %d %s %s" $inst $group [llength $pins] {*}$slacks]
+  }
+}
+close $groups
+
 # PARASITICS CHECK
 # Tie cells and unloaded outputs get no parasitics, so only a net with loads counts. The
 # walk takes one step, and a step through a cell (an adder's CON to its SN) is no load.
