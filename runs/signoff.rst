@@ -1,6 +1,22 @@
 Sign-off runs
 =============
 
+Top, drc with another draw on run 68 (commit 1ec538f)
+----------------------------------------------------
+
+``signoff run signoff/tsdf_top.toml --only drc --seed 2 -j 8`` on run 68's top, which
+draws other windows than the default. It ran beside other runs and took 130 min:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7774 s
+         note: the deck ran on 480 of the die's 2400 windows; --seed draws others
+         note: 320341 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Every wire, via and pin of the database is in the GDS, and no marker falls outside the
+classes that stock blocks break. With run 66's drc (default draw) the top's drc has now
+been run on two draws of 480 windows each, on two layouts; neither covers the whole die.
+
 Lane, release run on run 60 (commit fde3b50)
 --------------------------------------------
 
