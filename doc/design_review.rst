@@ -534,8 +534,8 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - medium
      - Not changed in this pass. Shifting both columns by -0.2 um would fit
        that bump and give 96 VDD bumps, at the cost of another top run. The
-       top's own share is what this case moves, and its drop analysis on
-       run 68 judges it.
+       top's own share is what this case moves: its VDD drop is 1.55% on
+       run 68 against 1.51% with the old columns (run 57), within its 2.0%.
      - the top's ``--only power,ir`` on run 68
    * - X2
      - The grid script's check held only that a VSS column lay within 0.1 um

@@ -7,8 +7,8 @@ output stream, an AXI4-Lite master and the supplies at the bumps. A keep-out in 
 block is left for a thermal monitor, which is not part of ``tsdf_top``. The ports,
 registers and stream formats are given in Cichlid-TSDF interface, and the outline, pin
 places and bump places in Floorplan. Here we give what the SoC must provide and what it
-may assume. Figures are from run 57 unless another run is named; the layout figures of
-Floorplan are from run 66 on the 3:2 die.
+may assume. Figures are from runs 60, 65 and 68 unless another run is named, and the
+layout figures of Floorplan are from run 68.
 
 Clocks
 ------
@@ -133,7 +133,8 @@ Supplies
 
 VDD and VSS each come in through a square grid of bumps at 50 um, VDD offset by 25 um
 from VSS in both directions. The VSS bumps stand at 15.9 um plus multiples of 50 um in x
-and in y from the die's south-west corner. Each 16 um bump lands on two 2 um M9 straps of its rail, and
+and in y from the die's south-west corner, so that a VSS column lies on ``u_depth``'s
+centre line. Each 16 um bump lands on two 2 um M9 straps of its rail, and
 the grid below is described in Cichlid-TSDF plan, section Power. The drop limit of 3%
 per rail counts from the bumps down, 2.0% in the top and 1.0% in each partition, so the
 package and the SoC grid ahead of the bumps are outside it.
@@ -145,26 +146,26 @@ package and the SoC grid ahead of the bumps are outside it.
      - value
      - from
    * - bumps
-     - 96 VDD, 77 VSS
+     - 88 VDD, 96 VSS
      - Floorplan, bump table
    * - supply of the drop analysis
      - 0.70 V
-     - top's whole sign-off run
+     - the top's power and drop run on run 68
    * - power of the block (estimate)
-     - 696.9 mW, of which 4 x 116.1 mW in the lanes and 168.3 mW in ``u_depth``
-     - top's whole sign-off run, with the partitions' own whole runs
+     - 698.3 mW, of which 4 x 116.1 mW in the lanes and 168.3 mW in ``u_depth``
+     - the top's power and drop run on run 68, with the partitions' own runs
    * - current per rail (estimate)
-     - about 1.0 A, a mean of 10.4 mA a VDD bump and 12.9 mA a VSS bump
-     - 696.9 mW at 0.70 V
+     - about 1.0 A, a mean of 11.3 mA a VDD bump and 10.4 mA a VSS bump
+     - 698.3 mW at 0.70 V
    * - static drop in the top
-     - 1.51% on VDD, 1.55% on VSS
-     - top's whole sign-off run
+     - 1.55% on VDD, 1.31% on VSS
+     - the top's power and drop run on run 68
    * - static drop in ``u_depth``, fed at the top's landings
-     - 1.17% on VDD, 1.88% on VSS
-     - ``signoff run --only ir`` on run 57's ``u_depth``
+     - 0.82% on VDD, 0.88% on VSS
+     - ``u_depth``'s whole sign-off run with run 68's landings
    * - static drop in the lane, fed at the top's landings
-     - 0.50% on VDD, 1.04% on VSS
-     - ``signoff run --only ir`` on run 57's lane, before the VSS row of run 66
+     - 0.50% on VDD, 0.37% on VSS
+     - the lane's release run on run 60
 
 The power is an estimate, because each SRAM is counted at a fixed 4 mW
 (``fakeram_256x64``) or 7 mW (``fakeram_256x128``) with a typical view only, and the
@@ -194,16 +195,16 @@ one extraction model, so one SPEF serves every corner.
   one corner at a time from the constraints without a driving cell. They carry the
   level's clock insertion.
 - ``u_depth``'s views carry its own setup miss as a minimum pulse width at its clock pin,
-  which the top's run reports (-36.2 ps at SS on run 57).
+  which the top's run reports (-36.0 ps at SS on run 68).
 - The partitions' LEFs cut their supply pins to the landings of the top's via stacks, so
   they fit the top's grid only.
 
 Not signed off
 --------------
 
-No level has a whole sign-off run on the 3:2 die yet, and the top's last whole run (run
-57, on the 395.55 um die) ended SIGNOFF FAIL (Sign-off runs, section Top). The open rows
-of ``signoff/pending`` and the gaps of this note:
+``tsdf_lane`` is signed off by its release run. ``u_depth`` is open on setup, and the top
+on setup and on the levels below it (Sign-off runs). The open rows of ``signoff/pending``
+and the gaps of this note:
 
 .. list-table::
    :header-rows: 1
@@ -213,27 +214,28 @@ of ``signoff/pending`` and the gaps of this note:
      - run
    * - drc of the top
      - run 57's marker came from supply metal past ``u_depth``'s outline that its abstract
-       hid; the abstracts keep it as blockage since, and the drc of run 66 finds no marker
-       in its 480 windows
-     - 57, 66
+       hid; the abstracts keep it as blockage since. Run 66's drc and run 68's, with the
+       default draw and with another, are given in Sign-off runs
+     - 57, 66, 68
    * - drc coverage
      - the deck ran on 480 of the top's 2,400 windows and 108 of ``u_depth``'s 540, and
        markers of rules that stock blocks break are not judged
      - 57
    * - setup of ``u_depth`` at SS
-     - -35.8 ps in the flow's report (sign-off -29.7 ps on run 57), seen at the top as a
+     - -35.8 ps in the flow's report and -32.9 ps in sign-off, seen at the top as a
        minimum pulse width at ``u_depth/clk``
-     - 57, 65
+     - 65
    * - setup of the top at SS
-     - -17.3 ps in the flow's report, ``bo_ready`` to the output stream's control registers
-     - 66
+     - -34.3 ps in the flow's report and -40.8 ps in sign-off, ``bo_ready`` to the output
+       stream's control registers and ``di_data`` to the depth stream's port registers
+     - 68
    * - flat timing at SS, functional mode
-     - -35.8 ps, TNS -1.67 ns, on ``u_depth``'s own paths
-     - 60, 65, 66
-   * - drop inside the partitions
-     - fed at the top's landings: lane 0.50% VDD and 1.04% VSS, ``u_depth`` 1.17% and
-       1.88% against a 1.0% share; the lanes' missing VSS row is in since run 66
-     - 57
+     - -35.8 ps, TNS -2.25 ns, on ``u_depth``'s own paths
+     - 60, 65, 68
+   * - drop inside the lanes of the upper row
+     - the lanes are analysed with the landings of the foot row only; the upper row's
+       first VSS landing stands 6.6 um above a lane's foot, against at most 5.0 um there
+     -
    * - endpoints not timed in functional mode
      - 34 (AXI4-Lite address and protection bits, scan inputs and first scan flops)
      -
