@@ -26,16 +26,16 @@ tsdf_lane,synth_cells,110018
 tsdf_lane,timed_endpoints,110988
 tsdf_lane,wire_length_um,596070
 tsdf_top,bench_throughput_permille,976
-tsdf_top,cell_area_um2,12975.9
-tsdf_top,core_area_um2,236836
-tsdf_top,die_area_um2,236836
+tsdf_top,cell_area_um2,13451.7
+tsdf_top,core_area_um2,238938
+tsdf_top,die_area_um2,238938
 tsdf_top,excepted_endpoints,64
 tsdf_top,exceptions,5
-tsdf_top,hold_slack_ns,0.006417
+tsdf_top,hold_slack_ns,0.009917
 tsdf_top,max_delays_ns,1
 tsdf_top,period_ns,0.7407
-tsdf_top,power_mw,696.927
-tsdf_top,setup_slack_ns,0.000768
+tsdf_top,power_mw,698.323
+tsdf_top,setup_slack_ns,-0.040751
 tsdf_top,synth_cells,55780
 tsdf_top,timed_endpoints,80432
-tsdf_top,wire_length_um,1.07146e+06
+tsdf_top,wire_length_um,1.0731e+06

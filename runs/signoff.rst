@@ -1,6 +1,62 @@
 Sign-off runs
 =============
 
+Top, whole run on run 68 (commit 87a2776)
+-----------------------------------------
+
+``signoff run signoff/tsdf_top.toml --record -j 8`` on run 68's top, with run 60's lanes
+(their release run) and run 65's u_depth (its whole run below) as hardened blocks. It ran
+beside the CI rehearsal and the second drc draw, and took 158 min.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1464 s
+         fail slew/func/SS: 4 pins over; worst load_slew13299/A 0.3955 ns (at most 0.32),
+              load_slew13381/A 0.3732 ns (at most 0.32)
+   OPEN  slack        40 of 42 items passed, 1470 s
+         fail setup/func/SS: -0.040751 ns (at least 0), bo_ready to u_bo_io.count[2]$_DFF_P_/D;
+              46 of 39844 endpoints miss, by 0.5742 ns in all
+         fail min_period/func/SS: -0.036032 ns (at least 0), u_depth/clk
+   ERROR ir           1 of 2 items passed, 2283 s
+         error drop/VDD: power.sources: ['M9', 37.9, 390.9] lies on no wire of VDD
+   PASS  clocks       16 of 16 items passed, 3093 s
+   PASS  lvs          7 of 7 items passed, 3721 s
+   PASS  drc          3 of 3 items passed, 9457 s
+         note: the deck ran on 480 of the die's 2400 windows; --seed draws others
+         note: 321708 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  levels       1 of 2 items passed, 0 s
+   figures: power_mw=698.32 setup_slack_ns=-0.040751 hold_slack_ns=0.009917
+            die_area_um2=2.3894e+05 bench_throughput_permille=976
+   SIGNOFF FAIL tsdf_top (not signed off): 26 passed; failed: ir, electrical; open: slack,
+            levels; not applicable: frozen, antenna, faults, record
+
+Levels is open because u_depth's whole run is OPEN. Everything else passes: lock, rebuilt, size, placement, design, structure, crossings,
+grid, rtl, equiv, bench (15 runs), parasitics, corners, power (698.3 mW), coverage,
+macros, gatesim, mutants (28 of 30 and 20 of 20), exceptions, constrained, sdc and
+routing. Port skew, which failed on run 66 at the output stream's control registers,
+passes.
+
+The drop analysis stopped on a source point of the project's making. The grid generator
+ends the VDD straps west of u_depth at 388.685 um, below the top row of VDD bumps that
+the new columns bring (390.9 um), so five points lay off the wires. ``bumps.tcl`` now
+puts such a point on the part of its strap under the bump (commit 0db2f20), and
+``--only power,ir`` on the same layout with the mended sources reads:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1452 s
+   PASS  ir           2 of 2 items passed
+         drop/VDD 1.5459 % (at most 2), 10.8 mV at clkbuf_leaf_17_clk (109.404, 134.73)
+         drop/VSS 1.3086 % (at most 2), 9.16 mV at clkbuf_leaf_96_clk (280.206, 190.62)
+
+With the partitions' shares the worst rail is VDD at 1.55% + 0.82% = 2.37% through
+u_depth, within the 3% limit.
+
+The four slew misses are the far ends of nets of 200 to 227 um from the hub to buffers
+in the channel between u_lane0 and u_lane1. The ECO's first setup pass put a buffer
+halfway on each and left none, but lost setup (-34.7 to -49.6 ps) and was taken back,
+since a pass is judged on setup ahead of slew. They stand in ``signoff/pending``.
+
 Top, drc with another draw on run 68 (commit 1ec538f)
 ----------------------------------------------------
 
