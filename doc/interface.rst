@@ -441,13 +441,20 @@ Depth window interlock
 
 The depth partition holds a window of ``R`` consecutive image rows
 (``R`` is 64 or 128 by ``WIN_MODE``) as a ring. ``rows_loaded`` counts the
-rows of the current frame that are fully written. The dispatcher keeps a
+rows of the current frame that are fully written. Headers are captured one
+at a time, in the order in which they transfer on the block input stream,
+and "earlier" below means earlier in that order. The dispatcher keeps a
 reservation for each block from the capture of its header until its last
 depth response has reached its lane, and computes ``release_row``:
 
 - the lowest ``v_lo`` among reserved blocks that are not error-flagged;
 - with none, its last value, so it never decreases within a frame;
 - 0 after a window restart, until the first capture.
+
+``release_row`` counts a capture from the 7th cycle after it, and the end
+of a reservation from the 8th cycle after the lane's ``adm_done``. A header
+captured before then is checked against the older value, which is never
+higher.
 
 A block's reservation ends when its lane reports ``adm_done``: its last
 voxel has left the reorder stage of every pipe, with its depth or with
@@ -467,8 +474,10 @@ holds:
   holds.
 
 An error-flagged block is processed with every voxel written back
-unchanged, sets ``ERROR.WINDOW`` and counts in ``ERROR_BLOCKS``. Its
-reservation does not hold ``release_row``. The top tracks at most three
+unchanged, sets ``ERROR.WINDOW`` and counts in ``ERROR_BLOCKS`` at the
+capture of its header. Capture comes after the header's transfer and before
+the block's first output beat. Its reservation does not hold
+``release_row``. The top tracks at most three
 blocks per lane.
 
 Resets

@@ -123,6 +123,13 @@ capture of its header until its last depth response reaches its lane.
 ``release_row`` is the lowest ``v_lo`` among reserved blocks that are not
 error-flagged. The loader may overwrite row ``r`` only when
 ``r < release_row``, and a block is admitted when ``v_hi < rows_loaded``.
+The minimum over the twelve reservation slots is a tree of four registered
+stages, so ``release_row`` counts a capture from the 7th cycle after it and
+the end of a reservation from the 8th cycle after ``adm_done``. A header
+checked earlier sees the older value, which is never higher. The loader
+works from the same value, received later, so a block let through this way
+still finds its rows in the window. The overlap rule below reads the slots
+themselves and sees every reservation in time.
 
 A block is error-flagged at capture, and written back unchanged, when its
 ``v_lo`` is below ``release_row``, when its span does not fit the window or
