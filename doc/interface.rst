@@ -317,8 +317,8 @@ handshakes have completed.
      - RO
      - 0
      - bit 0 ``ACTIVE_VALID``, bit 1 ``COMMIT_PENDING``, bit 2 ``FRAME_HOLD``
-       (a frame-start block is held), bit 3 ``BUSY`` (some block is in the
-       engine)
+       (a frame-start block is held), bit 3 ``BUSY`` (from a block's first
+       input beat until its last output beat)
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -378,8 +378,12 @@ The registers from ``FRAME`` to ``T2`` are the shadow set. Their index in
 the configuration broadcast is ``(offset - 0x020) / 4``, 0 to 19.
 
 ``ACTIVE_VALID``, ``FRAME_HOLD``, ``BUSY``, ``ERROR``, ``BLOCKS_OUT`` and
-``ERROR_BLOCKS`` belong to the ``clk`` domain and are mirrored in the
-``aclk`` domain within 4 ``aclk`` cycles. While the ``clk`` domain is in
+``ERROR_BLOCKS`` belong to the ``clk`` domain. A read accepted on the 5th
+``aclk`` edge after an event that changes one of them, or later, returns the
+new value. The events are the first input beat of a block for ``BUSY``, the
+capture of a header for ``ERROR``, ``ERROR_BLOCKS`` and ``FRAME_HOLD``, the
+last output beat of a block for ``BLOCKS_OUT`` and ``BUSY``, and the end of
+a commit's broadcast for ``ACTIVE_VALID``. While the ``clk`` domain is in
 reset, a read of ``STATUS``, ``ERROR``, ``BLOCKS_OUT`` or ``ERROR_BLOCKS``,
 a write of ``ERROR``, and a write of ``CTRL`` with ``wstrb[0]`` and bit 0
 set answer SLVERR and have no effect (a ``CTRL`` write answered SLVERR
@@ -397,8 +401,8 @@ Concurrent accesses:
 - The slave takes one read and one write at a time. A read and a write of
   the same register accepted on the same ``aclk`` edge: the read returns
   the value from before the write.
-- A write of 1 to ``ERROR.WINDOW`` acts in exactly one ``clk`` cycle, a
-  few cycles after its handshake. An error raised in that cycle leaves the
+- A write of 1 to ``ERROR.WINDOW`` acts in exactly one ``clk`` cycle, the
+  5th after its handshakes. An error raised in that cycle leaves the
   bit set, and so does an error raised in any later cycle, so no error is
   lost.
 - A write of ``CTRL`` and a read of ``STATUS`` on the same edge: the read
@@ -419,7 +423,9 @@ Shadow writes after the snapshot belong to the next commit. A commit is
 applied in one of two events:
 
 - While ``ACTIVE_VALID`` is 0 (after a ``clk`` reset), a pending commit is
-  applied at once, and ``ACTIVE_VALID`` becomes 1.
+  applied at once, and ``ACTIVE_VALID`` becomes 1. For a commit accepted
+  from the 14th ``clk`` cycle after ``rst_n`` rises, its snapshot holds every
+  shadow write answered before the commit and none answered after it.
 - At a frame start, as below.
 
 Applying a commit clears ``CTRL.COMMIT``. ``bi_ready`` and ``di_ready`` are

@@ -156,9 +156,12 @@ Clocks, resets and modes
 
 ``clk`` is the core clock, 740.7 ps. ``aclk`` is the AXI4-Lite clock,
 1481.4 ps, divided from ``clk`` in the SoC and delivered phase-aligned on
-its own port. The two are synchronous, crossings between them are timed
-paths, and every signal between them is a level or is held for two ``clk``
-cycles. Both clocks enter side by side at the south end of the hub.
+its own port. The two are synchronous and crossings between them are timed
+paths. Every signal from the ``aclk`` domain holds for two ``clk`` cycles,
+and every one from the ``clk`` domain is a level, except the commit take.
+The take is high for exactly one ``clk`` cycle that ends on an ``aclk``
+edge, and ``u_csr`` samples it on that edge. Both clocks enter side by side
+at the south end of the hub.
 
 ``rst_n`` and ``aresetn`` are asynchronous at the pins. Each passes a
 two-flop synchronizer in its own domain and then a registered distribution
