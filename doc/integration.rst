@@ -57,7 +57,8 @@ The design checks none of these rules, and the block source in the SoC must keep
 - Within a frame, headers come with ``v_lo`` non-decreasing. Other orders are legal and
   cost stalls or error-flagged blocks.
 - The depth stream carries exactly the depth frames that the block stream integrates, in
-  the same order.
+  the same order: one depth frame for every block frame, also for a frame whose every
+  block is error-flagged.
 
 The output stream (``bo_*``) and the depth stream (``di_*``) are plain valid/ready.
 

@@ -243,8 +243,8 @@ The source must keep these ordering rules, which the design does not check:
   in the middle of a block when ``rst_n`` is asserted, and the sink discards
   that partial block.
 - The depth stream carries exactly the depth frames that the block stream
-  integrates, in the same order: each block frame takes the next depth
-  frame to start after its window restart.
+  integrates, in the same order: one depth frame for every block frame,
+  also for a frame whose every block is error-flagged.
 
 Block output stream
 -------------------
@@ -273,14 +273,16 @@ of each frame. The stream is plain valid/ready on ``di_valid`` and
 The loader is in a frame from the ``di_sof`` beat that starts it until the
 next window restart. A ``di_sof`` beat starts row 0 of a new frame, and the
 count of loaded rows, only after a window restart that came after the
-previous frame started. Until then the top holds that beat and the beats
-behind it, so ``di_ready`` falls once the top's buffer (at most 24 beats)
+previous frame started. After a ``clk`` reset, a ``di_sof`` beat also
+waits for the first window restart. Until then the top holds that beat and
+the beats behind it, so ``di_ready`` falls once the top's buffer (at most 24 beats)
 is full, and no beat is lost. Beats that
 are not ``di_sof`` are loaded while the loader is in a frame, and otherwise
 accepted and discarded: after a ``clk`` reset until the first ``di_sof``,
 and after a window restart the old frame's remaining beats until the next
 ``di_sof``. Beats past row ``FRAME_H - 1`` of a frame are also accepted and
-discarded.
+discarded. A depth frame may end before row ``FRAME_H - 1`` when no block
+of its frame needs a row that it lacks.
 
 Register map
 ------------
@@ -543,7 +545,8 @@ Q.16 (the intrinsics folded in)::
     Dzh_a = R2a
 
 Voxel ``(x, y, z)`` of the block has
-``xh = Oxh + x*Dxh_0 + y*Dxh_1 + z*Dxh_2`` and likewise ``yh`` and ``zh``.
+``xh = Oxh + x*Dxh_0 + y*Dxh_1 + z*Dxh_2`` and likewise ``yh`` and ``zh``,
+each signed 48 bits.
 The pipes reach these values by exact additions.
 
 Projection. A voxel is skipped when ``zh < 2^16`` (nearer than 1 mm) or
@@ -624,7 +627,7 @@ are stitched in the layout.
    * - ``adm_grant``
      - in
      - 1
-     - pulse: the lane's next block in order that is not yet granted may read depth; a grant can arrive before any of its words, and the lane counts grants
+     - pulse: the lane's next block in order that is not yet granted may read depth; a grant can arrive before any of its words. The lane counts at most 7 grants that its reads have not yet used.
    * - ``adm_done``
      - out
      - 1
@@ -677,8 +680,9 @@ are stitched in the layout.
 ``ld_credit`` is returned when a word leaves the lane's load buffer for its
 load SRAM. While the load SRAM still holds the block being read, the buffer
 fills and the credits stop, so the next block's first eight words wait at
-the lane and its load starts in the cycle after the last read. Each pipe
-keeps at most 32 requests outstanding, so a sequence number is never reused
+the lane and its load starts in the cycle after the last read. Each voxel
+that is not skipped sends exactly one request. Each pipe keeps at most 32
+requests outstanding, so a sequence number is never reused
 before its response arrives. Responses are never refused.
 
 ``tsdf_depth``:
