@@ -90,12 +90,18 @@ module depth_load
   // SEQUENCER
   // The oldest slot not yet ready is the head of the stream. A frame start
   // waits there until a restart has come after the previous frame started,
-  // and the beats behind it wait with it.
+  // and the beats behind it wait with it. Every restart is matched by one
+  // frame start in order. A frame start that meets a later restart already
+  // counted belongs to a block frame that has ended, and its whole depth
+  // frame is discarded.
+  // A restart waits at the dispatcher until the previous frame start has left the top, so at most DL_CREDITS + 1 are unmatched.
+  localparam int PENDING_W = $clog2(DL_CREDITS + 2);
+
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] head;
   logic             head_sof;
   logic             in_frame_q;
-  logic             armed_q;
+  logic [PENDING_W-1:0] pending_q;   // restarts not yet matched by a frame start
   logic [ROW_W-1:0] seq_row_q;
   logic [5:0]       seq_column_q;
   logic             last_column;
@@ -103,6 +109,7 @@ module depth_load
   logic             row_allowed;
   logic             frame_done;
   logic             start;
+  logic             skip;
   logic             place;
   logic             discard;
   logic [3:0]       tile_bank;
@@ -131,12 +138,15 @@ module depth_load
   // no reset of its own. Nothing is sequenced in the cycle of a restart.
   always_comb begin
     start   = 1'b0;
+    skip    = 1'b0;
     place   = 1'b0;
     discard = 1'b0;
     if (waiting != '0 && !restart) begin
       if (head_sof) begin
-        start = armed_q;
-        place = armed_q;
+        start   = pending_q == PENDING_W'(1);
+        skip    = pending_q > PENDING_W'(1);
+        place   = start;
+        discard = skip;
       end else if (!in_frame_q || frame_done) begin
         discard = 1'b1;
       end else begin
@@ -148,18 +158,18 @@ module depth_load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame_q   <= 1'b0;
-      armed_q      <= 1'b0;
+      pending_q    <= '0;
       seq_row_q    <= '0;
       seq_column_q <= '0;
     end else if (restart) begin
       in_frame_q   <= 1'b0;
-      armed_q      <= 1'b1;
+      pending_q    <= pending_q + 1'b1;
       seq_row_q    <= '0;
       seq_column_q <= '0;
     end else begin
-      if (start) begin
-        in_frame_q <= 1'b1;
-        armed_q    <= 1'b0;
+      if (start || skip) begin
+        in_frame_q <= start;
+        pending_q  <= pending_q - 1'b1;
       end
       if (place) begin
         seq_row_q    <= last_column ? seq_row_q + 10'd1 : seq_row_q;

@@ -13,6 +13,7 @@ module top_di_io
   output logic               di_ready,
   input  logic               di_sof,
   input  logic [DBEAT_W-1:0] di_data,
+  output logic               sof_toggle,      // flips on every frame start sent
 
   output logic               dl_valid,
   output logic               dl_sof,
@@ -23,6 +24,7 @@ module top_di_io
   localparam int PTR_W    = $clog2(ENTRIES);
   localparam int COUNT_W  = $clog2(ENTRIES + 2);
   localparam int CREDIT_W = $clog2(DL_CREDITS + 1);
+  localparam int AHEAD_W  = 2;
 
   // CAPTURE FROM THE HUB
   // The restart is seen here a few cycles after the depth partition saw it.
@@ -73,11 +75,14 @@ module top_di_io
   end
 
   // FRAME GATE
-  // A di_sof beat waits at the head until a window restart has come since the
-  // previous frame started. Other beats go to the loader while in a frame and
-  // are dropped otherwise.
+  // A di_sof beat waits at the head until it has a window restart of its own,
+  // counted in restarts_ahead, and is then always sent. The loader decides
+  // whether that frame is loaded or discarded. Other beats go to the loader
+  // while in a frame and are dropped otherwise. The dispatcher holds every
+  // restart until the previous frame start has been sent, so the count never
+  // passes 1.
   logic                in_frame;
-  logic                armed;
+  logic [AHEAD_W-1:0]  restarts_ahead;
   logic [CREDIT_W-1:0] credits;
   logic                credit_seen;
   logic                has_credit;
@@ -88,7 +93,7 @@ module top_di_io
   logic                pop;
 
   assign has_credit = credits != '0 || credit_seen;
-  assign start      = head_valid && head_sof && (armed || restart_seen) && has_credit;
+  assign start      = head_valid && head_sof && (restarts_ahead != '0 || restart_seen) && has_credit;
   assign load       = head_valid && !head_sof && in_frame && !restart_seen && has_credit;
   assign drop       = head_valid && !head_sof && (!in_frame || restart_seen);
   assign send       = start || load;
@@ -103,15 +108,16 @@ module top_di_io
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid  <= 1'b0;
-      write_ptr   <= '0;
-      read_ptr    <= '0;
-      count       <= '0;
-      in_frame    <= 1'b0;
-      armed       <= 1'b0;
-      credits     <= CREDIT_W'(DL_CREDITS);
-      credit_seen <= 1'b0;
-      di_ready    <= 1'b0;
+      port_valid     <= 1'b0;
+      write_ptr      <= '0;
+      read_ptr       <= '0;
+      count          <= '0;
+      in_frame       <= 1'b0;
+      restarts_ahead <= '0;
+      sof_toggle     <= 1'b0;
+      credits        <= CREDIT_W'(DL_CREDITS);
+      credit_seen    <= 1'b0;
+      di_ready       <= 1'b0;
     end else begin
       port_valid <= di_valid && di_ready;
       if (port_valid) begin
@@ -123,14 +129,14 @@ module top_di_io
       count <= count + COUNT_W'(port_valid) - COUNT_W'(pop);
       if (start) begin
         in_frame <= 1'b1;
-        armed    <= 1'b0;
       end else if (restart_seen) begin
         in_frame <= 1'b0;
-        armed    <= 1'b1;
       end
-      credit_seen <= dl_credit;
-      credits     <= credits + CREDIT_W'(credit_seen) - CREDIT_W'(send);
-      di_ready    <= enable_seen && claimed < COUNT_W'(ENTRIES);
+      restarts_ahead <= restarts_ahead + AHEAD_W'(restart_seen) - AHEAD_W'(start);
+      sof_toggle     <= sof_toggle ^ start;
+      credit_seen    <= dl_credit;
+      credits        <= credits + CREDIT_W'(credit_seen) - CREDIT_W'(send);
+      di_ready       <= enable_seen && claimed < COUNT_W'(ENTRIES);
     end
   end
 

@@ -32,6 +32,7 @@ module top_dispatch
   output logic [ROW_W-1:0]                  win_release,
   output logic                              win_restart,
   output logic                              restart_east,  // transport copy for u_di_io
+  input  logic                              sof_toggle,    // from u_di_io, flips on every frame start sent
   input  logic [ROW_W:0]                    win_rows,
 
   input  logic                              block_out,
@@ -394,7 +395,15 @@ module top_dispatch
   // Every frame start, the first after a clk reset included, drains the
   // engine, applies a pending commit, restarts the window and only then
   // captures its header.
+  // The drain also waits until the previous frame's depth frame has started
+  // at u_di_io, because a frame whose blocks are all error-flagged can end
+  // before it. Without the wait the next restart would arrive first and the
+  // next frame would load the old depth frame. The restart toggle flips on
+  // every restart and the frame-start toggle on every di_sof sent, so they
+  // differ exactly while that depth frame has not started.
   logic drained;
+  logic restart_toggle;
+  logic sof_seen;
 
   assign frame_req = state == FRAME_COMMIT;
 
@@ -402,13 +411,17 @@ module top_dispatch
     if (!rst_n) begin
       state       <= FRAME_IDLE;
       first_block <= 1'b1;
-      drained     <= 1'b0;
-      win_restart <= 1'b0;
-      frame_hold  <= 1'b0;
+      drained        <= 1'b0;
+      restart_toggle <= 1'b0;
+      sof_seen       <= 1'b0;
+      win_restart    <= 1'b0;
+      frame_hold     <= 1'b0;
     end else begin
-      drained     <= open_blocks == '0;
-      win_restart <= state == FRAME_RESTART;
-      frame_hold  <= state != FRAME_IDLE;
+      drained        <= open_blocks == '0;
+      restart_toggle <= restart_toggle ^ (state == FRAME_RESTART);
+      sof_seen       <= sof_toggle;
+      win_restart    <= state == FRAME_RESTART;
+      frame_hold     <= state != FRAME_IDLE;
       if (capture) begin
         first_block <= 1'b0;
       end
@@ -419,7 +432,7 @@ module top_dispatch
           end
         end
         FRAME_DRAIN: begin
-          if (drained) begin
+          if (drained && sof_seen == restart_toggle) begin
             state <= FRAME_COMMIT;
           end
         end

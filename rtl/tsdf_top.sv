@@ -201,6 +201,7 @@ module tsdf_top
   logic [ROW_W-1:0]                win_release;
   logic                            win_restart;
   logic                            restart_east;
+  logic                            sof_toggle;
   logic [ROW_W:0]                  win_rows;
   logic                            block_out;
   logic                            block_seen;
@@ -231,6 +232,7 @@ module tsdf_top
     .win_release  (win_release),
     .win_restart  (win_restart),
     .restart_east (restart_east),
+    .sof_toggle   (sof_toggle),
     .win_rows     (win_rows),
     .block_out    (block_seen),
     .frame_hold   (frame_hold),
@@ -298,18 +300,19 @@ module tsdf_top
   logic               dl_credit;
 
   top_di_io u_di_io (
-    .clk       (clk),
-    .rst_n     (rst_di_n),
-    .enable    (active_east),
-    .restart   (restart_east),
-    .di_valid  (di_valid),
-    .di_ready  (di_ready),
-    .di_sof    (di_sof),
-    .di_data   (di_data),
-    .dl_valid  (dl_valid),
-    .dl_sof    (dl_sof),
-    .dl_data   (dl_data),
-    .dl_credit (dl_credit)
+    .clk        (clk),
+    .rst_n      (rst_di_n),
+    .enable     (active_east),
+    .restart    (restart_east),
+    .di_valid   (di_valid),
+    .di_ready   (di_ready),
+    .di_sof     (di_sof),
+    .di_data    (di_data),
+    .sof_toggle (sof_toggle),
+    .dl_valid   (dl_valid),
+    .dl_sof     (dl_sof),
+    .dl_data    (dl_data),
+    .dl_credit  (dl_credit)
   );
 
   // DEPTH STATIONS
