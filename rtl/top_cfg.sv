@@ -60,6 +60,10 @@ module top_cfg
   logic                          started;
 
   // COMMIT DECISION
+  // The snapshot is loaded in the decision cycle from the same sample as
+  // commit_seen. One cycle later the shadow can already hold what an aclk
+  // reset or a write on the next aclk edge left there.
+  logic                    take_next;
   logic                    take;
   logic                    broadcast;
   logic [CF_AW-1:0]        index;
@@ -68,6 +72,7 @@ module top_cfg
   logic                    last_word;
 
   assign decide    = started && aclk_phase && !broadcast && !take && !frame_ack;
+  assign take_next = decide && commit_seen && (frame_req || !active_valid);
   assign last_word = broadcast && index == CF_AW'(CF_WORDS - 1);
 
   always_ff @(posedge clk) begin
@@ -85,8 +90,8 @@ module top_cfg
         start_timer <= start_timer + 1'b1;
         started     <= start_timer == '1;
       end
-      take      <= decide && commit_seen && (frame_req || !active_valid);
-      take_csr  <= decide && commit_seen && (frame_req || !active_valid);
+      take      <= take_next;
+      take_csr  <= take_next;
       frame_ack <= (decide && frame_req && !commit_seen) || (last_word && frame_req);
       if (take) begin
         broadcast <= 1'b1;
@@ -103,7 +108,7 @@ module top_cfg
 
   // SNAPSHOT AND BROADCAST
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take_next) begin
       words <= shadow_seen;
     end else if (broadcast) begin
       words <= {32'd0, words[CF_WORDS-1:1]};
@@ -114,7 +119,7 @@ module top_cfg
     if (!rst_n) begin
       frame_rows  <= '0;
       window_mode <= 1'b0;
-    end else if (take) begin
+    end else if (take_next) begin
       frame_rows  <= shadow_seen[CF_FRAME][25:16];
       window_mode <= shadow_seen[CF_FRAME][31];
     end

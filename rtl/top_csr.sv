@@ -175,9 +175,12 @@ module top_csr
   end
 
   // SHADOW AND CONTROL
-  // The snapshot is taken on the aclk edge at which take_seen loads, and is
-  // known here one aclk cycle later. A commit written on that edge came after
-  // the snapshot, so it is kept pending through commit_last.
+  // The snapshot holds the shadow from before the aclk edge ahead of the one
+  // at which take_seen loads, the same sample as the pending commit it
+  // answers. A commit written on the edge of take_seen is kept pending through
+  // commit_last. One written on the snapshot edge is cleared with the pending
+  // commit, which is safe because every shadow write before it is in the
+  // snapshot.
   logic irq_enable;
   logic commit_write;
   logic commit_last;
