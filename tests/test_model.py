@@ -333,21 +333,27 @@ def workload():
     return make_workload.load()
 
 
-def test_workload_files(workload):
-    assert len(workload["config"]) == 20
-    assert len(workload["headers"]) == make_workload.BLOCKS
-    assert len(workload["expected"]) == make_workload.BLOCKS
-    assert len(workload["depth"]) == 512 * 384 // 8
+@pytest.mark.parametrize("scene", make_workload.COMMITTED)
+def test_workload_files(scene):
+    directory = make_workload.SCENES[scene]["directory"]
+    files = make_workload.load(directory)
+    assert len(files["config"]) == 20
+    assert len(files["headers"]) == make_workload.BLOCKS
+    assert len(files["expected"]) == make_workload.BLOCKS
+    assert len(files["depth"]) == 512 * 384 // 8
     for name in ("config", "headers", "depth", "expected"):
-        with open(make_workload.WORKLOAD_DIR / f"{name}.hex") as source:
+        with open(directory / f"{name}.hex") as source:
             assert source.readline().strip() == make_workload.COMMENT
-    headers = [voxel.Header.decode(word) for word in workload["headers"]]
+    headers = [voxel.Header.decode(word) for word in files["headers"]]
     assert headers[0].flag == 1 and not any(h.flag for h in headers[1:])
     assert all(a.v_lo <= b.v_lo for a, b in zip(headers, headers[1:]))
+    assert files["config"] == make_workload.config_words(scene)
 
 
-def test_config_matches_generator(workload):
-    assert workload["config"] == make_workload.config_words()
+def test_wall_covers_the_frame(workload):
+    headers = [voxel.Header.decode(word) for word in workload["headers"]]
+    assert (headers[0].v_lo, headers[0].v_hi) == (0, 17)
+    assert (headers[-1].v_lo, headers[-1].v_hi) == (366, 383)
 
 
 def test_engine_matches_arithmetic_on_first_blocks(workload):
