@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import sys
 import time
 from pathlib import Path
@@ -17,10 +18,10 @@ SERVICE_TARGET = 0.94
 
 
 def run(workload, hash_name=xbar.DEFAULT_HASH, presented=xbar.PRESENTED, dist_entries=xbar.DIST_ENTRIES,
-        loader_any=True, rotate=True, first_path=True):
+        loader=xbar.LoaderRule(), rotate=True, first_path=True):
     engine = xbar.Engine(workload["config"], workload["headers"], workload["depth"],
                          make_workload.initial_block, hash_name=hash_name,
-                         presented=presented, dist_entries=dist_entries, loader_any=loader_any,
+                         presented=presented, dist_entries=dist_entries, loader=loader,
                          rotate=rotate, first_path=first_path)
     engine.run()
     return engine
@@ -34,11 +35,19 @@ def report(engine, expected):
     mismatches = [b.number for b, want in zip(engine.blocks, expected) if voxel.checksum(b.result) != want]
     errors = sum(1 for b in engine.blocks if b.err)
 
-    loader = "any buffered beat" if depth.loader_any else "head beat only"
+    rule = depth.rule
+    if rule.ahead:
+        loader = "oldest ready beat ahead of reads"
+    else:
+        loader = (f"{'any ready beat' if rule.any_beat else 'oldest ready beat only'} to an idle bank, "
+                  f"oldest forced after {rule.starve_limit} lost cycles")
+        if rule.full_level:
+            loader += f" or with {rule.full_level} slots used"
     order = "path, age" if depth.first_path else "age"
     ties = "rotating" if depth.rotate else "fixed"
     print(f"bank hash {engine.hash_name}, {depth.presented} presented of {depth.dist_entries} per port")
-    print(f"grant order {order}, {ties} port ties, loader writes {loader}")
+    print(f"grant order {order}, {ties} port ties")
+    print(f"loader writes {loader}")
     print()
     print("port  pending  served  service  entries  granted  entry_svc  double  lost_read  lost_loader")
     for port, s in enumerate(depth.port_stats):
@@ -46,6 +55,8 @@ def report(engine, expected):
               f"{s.granted:8d} {100 * s.entry_service:8.2f}% {s.double:7d} {s.lost_read:10d} "
               f"{s.lost_loader:12d}")
     worst = min(s.service for s in depth.port_stats)
+    pending = sum(s.pending for s in depth.port_stats)
+    mean = sum(s.served for s in depth.port_stats) / pending if pending else 1.0
     worst_entry = min(s.entry_service for s in depth.port_stats)
     print()
     print("pipe  credit_stall  rob_stall  write_stall")
@@ -60,11 +71,14 @@ def report(engine, expected):
               f"{lane.stall_front:11d}")
     print()
     print(f"worst port service          {100 * worst:.2f}%")
+    print(f"mean port service           {100 * mean:.2f}%")
     print(f"worst port entry service    {100 * worst_entry:.2f}%")
     print(f"bank conflict cycles        {depth.conflict_cycles}")
     print(f"loader writes               {depth.loader_writes}")
-    print(f"loader stall cycles         {depth.loader_blocked} (bank busy), "
-          f"{depth.loader_held} (window), {depth.loader_forced} forced writes")
+    print(f"loader lost cycles          {depth.loader_lost} (ready beat, no write)")
+    print(f"loader forced writes        {depth.loader_forced}")
+    print(f"loader window holds         {depth.loader_held}")
+    print(f"last row loaded             cycle {depth.last_row_cycle - engine.first_accept}")
     print(f"first admission             cycle {engine.first_admission}")
     print(f"error-flagged blocks        {errors}")
     print(f"checksum mismatches         {len(mismatches)}")
@@ -81,8 +95,12 @@ def main():
     parser.add_argument("--hash", default=xbar.DEFAULT_HASH, choices=sorted(xbar.HASHES))
     parser.add_argument("--presented", type=int, default=xbar.PRESENTED, choices=(1, 2))
     parser.add_argument("--dist", type=int, default=xbar.DIST_ENTRIES, choices=range(2, 9))
+    parser.add_argument("--loader", default=xbar.DEFAULT_LOADER, choices=sorted(xbar.LOADER_RULES),
+                        help="write rule of the depth loader")
+    parser.add_argument("--starve", type=int, help="lost cycles before the oldest beat is forced")
+    parser.add_argument("--full", type=int, help="used slots that force the oldest beat")
     parser.add_argument("--loader-head", action="store_true",
-                        help="loader writes only its oldest beat")
+                        help="only the oldest ready beat may take an idle bank")
     parser.add_argument("--age-first", action="store_true",
                         help="bank grant by age alone, ignoring the return path")
     parser.add_argument("--fixed-ties", action="store_true",
@@ -103,7 +121,14 @@ def main():
             return 1
 
     start = time.time()
-    engine = run(workload, args.hash, args.presented, args.dist, not args.loader_head,
+    rule = xbar.LOADER_RULES[args.loader]
+    if args.starve is not None:
+        rule = dataclasses.replace(rule, starve_limit=args.starve)
+    if args.full is not None:
+        rule = dataclasses.replace(rule, full_level=args.full)
+    if args.loader_head:
+        rule = dataclasses.replace(rule, any_beat=False)
+    engine = run(workload, args.hash, args.presented, args.dist, rule,
                  not args.fixed_ties, not args.age_first)
     print(f"simulated {engine.cycle + 1} cycles in {time.time() - start:.1f} s")
     worst, throughput, mismatches, errors = report(engine, workload["expected"])

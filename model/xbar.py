@@ -15,6 +15,7 @@ QUEUE_DEPTH = 16
 DIST_ENTRIES = 4
 PRESENTED = 2
 LOADER_STARVE = 8
+LOADER_SLOTS = 8
 ROB_ENTRIES = 32
 LD_CREDITS = 8
 DN_CREDITS = 16
@@ -33,6 +34,8 @@ UPDATE_ENTRIES = UPDATE_LATENCY + 2
 LINK_DELAY = 1
 SIDEBAND_DELAY = 2
 DEPTH_LINK_DELAY = 2
+WRITE_TO_CREDIT = 4    # loader write to the next beat sent by the top
+DROP_TO_CREDIT = 3
 
 
 # BANK HASH
@@ -113,11 +116,37 @@ class Entry:
 
 @dataclass
 class Slot:
-    row: int
-    bank: int
-    addr: int
+    sof: bool
     data: int
-    wait: int = 0
+    waiting: int       # first cycle the sequencer sees it
+    ready: int = -1    # first cycle it can be written
+    row: int = 0
+    bank: int = 0
+    addr: int = 0
+
+
+# LOADER RULES
+# ahead: the oldest ready beat takes its bank over reads in every cycle.
+# starve_limit: otherwise the oldest ready beat is forced after losing this
+# many cycles to reads. full_level: it is also forced while this many slots
+# are used (0 for never). any_beat: a younger ready beat may take an idle bank.
+@dataclass(frozen=True)
+class LoaderRule:
+    ahead: bool = False
+    starve_limit: int = LOADER_STARVE
+    full_level: int = 0
+    any_beat: bool = True
+
+
+LOADER_RULES = {
+    "idle": LoaderRule(),
+    "ahead": LoaderRule(ahead=True),
+    "full6": LoaderRule(full_level=6),
+    "full4": LoaderRule(full_level=4),
+    "starve2": LoaderRule(starve_limit=2),
+    "starve1": LoaderRule(starve_limit=1),
+}
+DEFAULT_LOADER = "idle"
 
 
 @dataclass
@@ -149,7 +178,7 @@ class PortStats:
 
 # DEPTH PARTITION
 class DepthPartition:
-    def __init__(self, cfg, tile, presented=PRESENTED, dist_entries=DIST_ENTRIES, loader_any=True,
+    def __init__(self, cfg, tile, presented=PRESENTED, dist_entries=DIST_ENTRIES, loader=LoaderRule(),
                  rotate=True, first_path=True):
         self.cfg = cfg
         self.rotate = rotate
@@ -167,21 +196,23 @@ class DepthPartition:
         self.credits = Delay()
 
         # loader
-        self.loader_any = loader_any
+        self.rule = loader
         self.fifo = deque()
-        self.slots = []
-        self.started = False
-        self.discard = False
+        self.slots = []          # in arrival order
+        self.in_frame = False
+        self.armed = True        # the first frame-start header restarts the window at once
         self.row = 0
         self.col = 0
+        self.starve = 0
         self.row_writes = {}
         self.rows_loaded = 0
         self.release = 0
         self.dl_credits = Delay()
         self.loader_writes = 0
-        self.loader_blocked = 0
-        self.loader_forced = 0
-        self.loader_held = 0
+        self.loader_lost = 0     # cycles with a ready beat and no write
+        self.loader_forced = 0   # writes that took a bank from reads
+        self.loader_held = 0     # cycles with the sequencer held by the window
+        self.last_row_cycle = -1
 
     def enqueue(self, port, seq, u, v, arrival):
         bank, addr = self.tile(u, v, self.rows)
@@ -190,58 +221,91 @@ class DepthPartition:
             raise RuntimeError(f"request queue {port} overflow")
         queue.append(Entry(port, seq, bank, addr, u & 7, arrival))
 
+    # A restart drops the ready beats of the old frame. Beats not yet
+    # sequenced stay, to be discarded or to start the next frame.
     def restart(self, cycle):
-        # beats of the old frame still in the loader are dropped with their credits
-        for _ in self.slots:
-            self.dl_credits.push(cycle + DEPTH_LINK_DELAY, 1)
-        self.slots = []
+        for slot in [slot for slot in self.slots if slot.ready >= 0]:
+            self.drop(slot, cycle)
         self.rows_loaded = 0
         self.row_writes = {}
-        self.discard = True
+        self.in_frame = False
+        self.armed = True
         self.row = 0
         self.col = 0
+        self.starve = 0
+
+    def drop(self, slot, cycle):
+        self.slots.remove(slot)
+        self.dl_credits.push(cycle + DROP_TO_CREDIT, 1)
+
+    # SEQUENCER
+    # One beat a cycle, oldest first, becomes ready in the next cycle.
+    def loader_sequence(self, cycle):
+        waiting = [slot for slot in self.slots if slot.ready < 0 and slot.waiting <= cycle]
+        if not waiting:
+            return
+        head = waiting[0]
+        if head.sof:
+            if not self.armed:
+                return
+            self.in_frame = True
+            self.armed = False
+        elif not self.in_frame or self.row >= self.cfg.frame_h:
+            self.drop(head, cycle)
+            return
+        elif self.row >= self.release + self.rows:
+            self.loader_held += 1
+            return
+        head.row = self.row
+        head.bank, head.addr = self.tile(self.col * 8, self.row, self.rows)
+        head.ready = cycle + 1
+        self.col += 1
+        if self.col * 8 >= self.cfg.frame_w:
+            self.col = 0
+            self.row += 1
 
     def loader_intake(self, cycle):
         while self.fifo:
-            sof, data = self.fifo[0]
-            if sof and self.started and not self.discard:
-                break
-            if not self.started or self.discard:
-                if not sof:
-                    self.fifo.popleft()
-                    self.dl_credits.push(cycle + DEPTH_LINK_DELAY, 1)
-                    continue
-                self.started = True
-                self.discard = False
-                self.row = 0
-                self.col = 0
-            self.fifo.popleft()
-            if self.row >= self.cfg.frame_h:
-                self.dl_credits.push(cycle + DEPTH_LINK_DELAY, 1)
-                continue
-            bank, addr = self.tile(self.col * 8, self.row, self.rows)
-            self.slots.append(Slot(self.row, bank, addr, data))
-            self.col += 1
-            if self.col * 8 >= self.cfg.frame_w:
-                self.col = 0
-                self.row += 1
+            sof, data = self.fifo.popleft()
+            if len(self.slots) >= LOADER_SLOTS:
+                raise RuntimeError("depth loader slot overflow")
+            self.slots.append(Slot(sof, data, waiting=cycle + 1))
 
-    def loader_candidates(self):
-        slots = self.slots if self.loader_any else self.slots[:1]
-        ready = [slot for slot in slots
-                 if slot.row < self.rows or slot.row - self.rows < self.release]
-        if slots and not ready:
-            self.loader_held += 1
-        return ready
+    # WRITE CHOICE
+    def loader_choice(self, busy, cycle):
+        ready = [slot for slot in self.slots if 0 <= slot.ready <= cycle]
+        if not ready:
+            self.starve = 0
+            return None
+        rule = self.rule
+        oldest = ready[0]
+        forced = (rule.ahead
+                  or self.starve >= rule.starve_limit
+                  or 0 < rule.full_level <= len(self.slots))
+        if forced:
+            write = oldest
+        else:
+            free = [slot for slot in (ready if rule.any_beat else ready[:1]) if not busy[slot.bank]]
+            write = free[0] if free else None
+        if write is oldest or not busy[oldest.bank]:
+            self.starve = 0
+        else:
+            self.starve += 1
+        if write is None:
+            self.loader_lost += 1
+        elif busy[write.bank]:
+            self.loader_forced += 1
+        return write
 
     def loader_write(self, slot, cycle):
         self.slots.remove(slot)
-        self.dl_credits.push(cycle + DEPTH_LINK_DELAY, 1)
+        self.dl_credits.push(cycle + WRITE_TO_CREDIT, 1)
         self.memory[slot.bank][slot.addr] = slot.data
         self.loader_writes += 1
         self.row_writes[slot.row] = self.row_writes.get(slot.row, 0) + 1
         while self.row_writes.get(self.rows_loaded, 0) * 8 == self.cfg.frame_w:
             self.rows_loaded += 1
+            self.last_row_cycle = cycle
 
     def priority(self, candidate, cycle):
         arrival, port, path, _ = candidate
@@ -266,24 +330,10 @@ class DepthPartition:
             for path, entry in enumerate(shown):
                 candidates[entry.bank].append((entry.arrival, port, path, entry))
 
-        self.loader_intake(cycle)
-        loader = self.loader_candidates()
         busy = [bool(c) for c in candidates]
-        write = None
-        starving = [slot for slot in loader if slot.wait >= LOADER_STARVE]
-        if starving:
-            write = starving[0]
-            if busy[write.bank]:
-                self.loader_forced += 1
-        else:
-            free = [slot for slot in loader if not busy[slot.bank]]
-            if free:
-                write = free[0]
-            elif loader:
-                self.loader_blocked += 1
-        for slot in loader:
-            if slot is not write and busy[slot.bank]:
-                slot.wait += 1
+        write = self.loader_choice(busy, cycle)
+        self.loader_sequence(cycle)
+        self.loader_intake(cycle)
 
         grants = [0] * PORTS
         conflict = False
@@ -494,12 +544,12 @@ class Lane:
 # TOP
 class Engine:
     def __init__(self, config_words, headers, depth_beats, voxels_of, hash_name=DEFAULT_HASH,
-                 presented=PRESENTED, dist_entries=DIST_ENTRIES, loader_any=True,
+                 presented=PRESENTED, dist_entries=DIST_ENTRIES, loader=LoaderRule(),
                  rotate=True, first_path=True):
         self.cfg = voxel.Config.from_words(config_words)
         self.rows = self.cfg.window_rows
         self.hash_name = hash_name
-        self.depth = DepthPartition(self.cfg, HASHES[hash_name], presented, dist_entries, loader_any,
+        self.depth = DepthPartition(self.cfg, HASHES[hash_name], presented, dist_entries, loader,
                                     rotate, first_path)
         self.lanes = [Lane(self, k) for k in range(LANES)]
 

@@ -249,7 +249,8 @@ def test_loader_starves_then_wins(depth):
         depth.arbitrate(cycle)
         if depth.loader_writes and written is None:
             written = cycle
-    assert written == 1 + xbar.LOADER_STARVE
+    # taken at 1, sequenced at 2 and ready at 3
+    assert written == 3 + xbar.LOADER_STARVE
     assert depth.memory[bank][addr] == data
     assert depth.port_stats[0].lost_loader == 2
     assert depth.rows_loaded == 0
