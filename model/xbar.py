@@ -146,7 +146,7 @@ LOADER_RULES = {
     "starve2": LoaderRule(starve_limit=2),
     "starve1": LoaderRule(starve_limit=1),
 }
-DEFAULT_LOADER = "idle"
+DEFAULT_LOADER = "ahead"
 
 
 @dataclass
@@ -178,8 +178,8 @@ class PortStats:
 
 # DEPTH PARTITION
 class DepthPartition:
-    def __init__(self, cfg, tile, presented=PRESENTED, dist_entries=DIST_ENTRIES, loader=LoaderRule(),
-                 rotate=True, first_path=True):
+    def __init__(self, cfg, tile, presented=PRESENTED, dist_entries=DIST_ENTRIES,
+                 loader=LOADER_RULES[DEFAULT_LOADER], rotate=True, first_path=True):
         self.cfg = cfg
         self.rotate = rotate
         self.first_path = first_path
@@ -544,7 +544,7 @@ class Lane:
 # TOP
 class Engine:
     def __init__(self, config_words, headers, depth_beats, voxels_of, hash_name=DEFAULT_HASH,
-                 presented=PRESENTED, dist_entries=DIST_ENTRIES, loader=LoaderRule(),
+                 presented=PRESENTED, dist_entries=DIST_ENTRIES, loader=LOADER_RULES[DEFAULT_LOADER],
                  rotate=True, first_path=True):
         self.cfg = voxel.Config.from_words(config_words)
         self.rows = self.cfg.window_rows

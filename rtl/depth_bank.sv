@@ -10,12 +10,10 @@ module depth_bank
   input  logic [PORTS-1:0]                   request,         // either of them
   input  logic [PORTS-1:0][1:0][BANK_AW-1:0] candidate_addr,
   input  logic [2*PORTS-1:0][2*PORTS-1:0]    same_word,       // presented entries on the same word
-  input  logic                               write_valid,     // loader write to this bank, taken at once
-  input  logic                               write_forced,    // that write is forced over the reads
+  input  logic                               write_valid,     // loader write to this bank, ahead of the reads
   input  logic [BANK_AW-1:0]                 write_addr,
   input  logic [DBEAT_W-1:0]                 write_data,      // for the write of the previous cycle
   output logic [PORTS-1:0][1:0]              served,          // candidates served by this cycle's read
-  output logic                               any_request,
   output logic [DBEAT_W-1:0]                 read_data
 );
 
@@ -94,6 +92,8 @@ module depth_bank
     end
   end
 
+  logic any_request;
+
   assign any_request = |request;
 
   // Every candidate on the winner's word is served by the same read. The
@@ -111,13 +111,12 @@ module depth_bank
     end
   end
 
-  // The loader only writes a bank without read candidates unless its write
-  // is forced, and the forced flag comes from its registers, so the read
-  // path never waits for the loader's choice.
+  // A loader write takes the bank from every read candidate. The write comes
+  // from the loader's registers alone, so the read path never waits for it.
   always_comb begin
     for (int n = 0; n < PORTS; n++) begin
       for (int j = 0; j < 2; j++) begin
-        served[n][j] = candidate[n][j] && !write_forced && ((win & candidate_match[n][j]) != '0);
+        served[n][j] = candidate[n][j] && !write_valid && ((win & candidate_match[n][j]) != '0);
       end
       served_bid[n] = candidate[n][0] ? served[n][0] : served[n][1];
     end
@@ -140,7 +139,7 @@ module depth_bank
     end else begin
       ce_q           <= any_request || write_valid;
       we_q           <= write_valid;
-      read_q         <= any_request && !write_forced;
+      read_q         <= any_request && !write_valid;
       read_late_q    <= read_q;
       waiting_q      <= request & ~served_bid;
     end

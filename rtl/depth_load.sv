@@ -14,16 +14,13 @@ module depth_load
   input  logic               win_mode,
   input  logic [ROW_W-1:0]   release_row,
   input  logic               restart,
-  input  logic [BANKS-1:0]   bank_busy,      // banks with a read candidate in this cycle
-  output logic [BANKS-1:0]   write_hot,
-  output logic [BANKS-1:0]   write_forced,
+  output logic [BANKS-1:0]   write_hot,      // taken ahead of the bank's reads
   output logic [BANK_AW-1:0] write_addr,
   output logic [DBEAT_W-1:0] write_data,     // for the write of the previous cycle
   output logic [ROW_W:0]     rows_loaded
 );
 
-  localparam int SLOTS        = DL_CREDITS;
-  localparam int STARVE_LIMIT = 8;
+  localparam int SLOTS = DL_CREDITS;
 
   // SLOT STATE
   // Every beat taken from the link gets a slot. A slot is used until its
@@ -187,66 +184,32 @@ module depth_load
   );
 
   // WRITE CHOICE
-  // Any ready beat whose bank has no read candidate may be written, the
-  // oldest of them first. The oldest ready beat counts the cycles it loses
-  // to reads and is forced over them once it has lost STARVE_LIMIT.
-  logic [SLOTS-1:0] blocked;
-  logic [SLOTS-1:0] free;
-  logic [SLOTS-1:0] pick;
+  // The oldest ready beat is written in every cycle and takes its bank from
+  // the reads. The stream brings one beat a cycle and the loader writes at
+  // most one, so a cycle lost to reads would delay the frame for good, while
+  // a read port can make up a lost cycle with its second return path.
   logic [SLOTS-1:0] oldest;
   logic [SLOTS-1:0] chosen;
-  logic [3:0]       starve_q;
-  logic             forced;
-  logic             oldest_blocked;
-  logic             oldest_written;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      blocked[i] = bank_busy[bank_q[i]];
-    end
-  end
-
-  assign free = ready_q & ~blocked;
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      pick[i]   = free[i];
       oldest[i] = ready_q[i];
       for (int j = 0; j < SLOTS; j++) begin
         if (j != i) begin
-          pick[i]   = pick[i] & (!free[j] | older[i][j]);
           oldest[i] = oldest[i] & (!ready_q[j] | older[i][j]);
         end
       end
     end
   end
 
-  assign forced = (starve_q == 4'(STARVE_LIMIT)) && !restart;
-  assign chosen = restart ? '0 : forced ? oldest : pick;
+  assign chosen = restart ? '0 : oldest;
 
   always_comb begin
-    write_hot    = '0;
-    write_forced = '0;
-    write_addr   = '0;
+    write_hot  = '0;
+    write_addr = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      write_hot    = write_hot | ({BANKS{chosen[i]}} & (BANKS'(1) << bank_q[i]));
-      write_forced = write_forced | ({BANKS{forced && oldest[i]}} & (BANKS'(1) << bank_q[i]));
-      write_addr   = write_addr | ({BANK_AW{chosen[i]}} & addr_q[i]);
-    end
-  end
-
-  // The oldest ready beat is written unless it is blocked and not forced,
-  // which keeps the free choice out of the counter's path.
-  assign oldest_blocked = (oldest & blocked) != '0;
-  assign oldest_written = forced || !oldest_blocked;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      starve_q <= '0;
-    end else if (restart || oldest_written) begin
-      starve_q <= '0;
-    end else if (oldest_blocked) begin
-      starve_q <= starve_q + 4'd1;
+      write_hot  = write_hot | ({BANKS{chosen[i]}} & (BANKS'(1) << bank_q[i]));
+      write_addr = write_addr | ({BANK_AW{chosen[i]}} & addr_q[i]);
     end
   end
 

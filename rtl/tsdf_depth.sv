@@ -151,9 +151,7 @@ module tsdf_depth
   end
 
   // LOADER
-  logic [BANKS-1:0]   bank_busy;
   logic [BANKS-1:0]   write_hot;
-  logic [BANKS-1:0]   write_forced;
   logic [BANK_AW-1:0] write_addr;
   logic [DBEAT_W-1:0] write_data;
   logic               beat_taken;
@@ -172,9 +170,7 @@ module tsdf_depth
     .win_mode      (win_mode),
     .release_row   (win_release_q),
     .restart       (win_restart_q),
-    .bank_busy     (bank_busy),
     .write_hot     (write_hot),
-    .write_forced  (write_forced),
     .write_addr    (write_addr),
     .write_data    (write_data),
     .rows_loaded   (rows_loaded)
@@ -224,11 +220,9 @@ module tsdf_depth
       .candidate_addr (presented_addr),
       .same_word      (same_word),
       .write_valid    (write_hot[b]),
-      .write_forced   (write_forced[b]),
       .write_addr     (write_addr),
       .write_data     (write_data),
       .served         (bank_served[b]),
-      .any_request    (bank_busy[b]),
       .read_data      (bank_data[b])
     );
   end

@@ -237,7 +237,8 @@ def test_conflict_goes_to_oldest(depth):
     assert [item[0] for item in depth.responses.pop(10)] == [6]
 
 
-def test_loader_starves_then_wins(depth):
+def loader_against_reads(rule):
+    depth = xbar.DepthPartition(make_config(), xbar.HASHES[xbar.DEFAULT_HASH], loader=rule)
     data = int("0123456789abcdef" * 2, 16)
     depth.fifo.append((True, data))
     bank, addr = depth.tile(0, 0, 64)
@@ -249,11 +250,19 @@ def test_loader_starves_then_wins(depth):
         depth.arbitrate(cycle)
         if depth.loader_writes and written is None:
             written = cycle
-    # taken at 1, sequenced at 2 and ready at 3
-    assert written == 3 + xbar.LOADER_STARVE
     assert depth.memory[bank][addr] == data
     assert depth.port_stats[0].lost_loader == 2
     assert depth.rows_loaded == 0
+    return written
+
+
+def test_loader_writes_ahead_of_reads():
+    # taken at 1, sequenced at 2 and ready at 3
+    assert loader_against_reads(xbar.LOADER_RULES["ahead"]) == 3
+
+
+def test_loader_on_idle_banks_starves_then_wins():
+    assert loader_against_reads(xbar.LOADER_RULES["idle"]) == 3 + xbar.LOADER_STARVE
 
 
 # WINDOW INTERLOCK
