@@ -68,11 +68,13 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload"
+      "tests/cases/workload",
+      "tests/cases/workload_turned"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +workload=tests/cases/workload_turned",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=frames",

@@ -40,7 +40,7 @@ for level, files in levels.items():
         others = [name for name in package + rtl if name not in files]
         bench = {"top": "tsdf_tb", "files": others + bench_files, "instance": instances[level]}
     # The bench counts its delays in picoseconds.
-    bench.update({"inc": [], "data": ["tests/cases/workload"], "seconds": 40, "plusargs": runs,
+    bench.update({"inc": [], "data": ["tests/cases/workload", "tests/cases/workload_turned"], "seconds": 40, "plusargs": runs,
                   "timescale": "1ps/1ps"})
     design = {
         "top": level,
