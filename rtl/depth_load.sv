@@ -184,25 +184,15 @@ module depth_load
   );
 
   // WRITE CHOICE
-  // The oldest ready beat is written in every cycle and takes its bank from
-  // the reads. The stream brings one beat a cycle and the loader writes at
-  // most one, so a cycle lost to reads would delay the frame for good, while
-  // a read port can make up a lost cycle with its second return path.
-  logic [SLOTS-1:0] oldest;
+  // The ready beat is written in every cycle and takes its bank from the
+  // reads. The stream brings one beat a cycle and the loader writes at most
+  // one, so a cycle lost to reads would delay the frame for good, while a
+  // read port can make up a lost cycle with its second return path. A beat
+  // is written in the cycle after it is placed, so at most one is ready and
+  // the choice needs no age order.
   logic [SLOTS-1:0] chosen;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      oldest[i] = ready_q[i];
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j != i) begin
-          oldest[i] = oldest[i] & (!ready_q[j] | older[i][j]);
-        end
-      end
-    end
-  end
-
-  assign chosen = restart ? '0 : oldest;
+  assign chosen = restart ? '0 : ready_q;
 
   always_comb begin
     write_hot  = '0;
@@ -307,18 +297,18 @@ module depth_load
   assign beat_taken = credit_pending_q != 4'd0;
 
   // ROWS LOADED
-  // Rows below the oldest ready beat, or below the sequencer's row when no
-  // beat is ready, are fully written. A freed beat counts on the edge at
-  // which the macro takes it, long before a read admitted on the count.
-  logic [ROW_W-1:0] oldest_row;
+  // Rows below the ready beat, or below the sequencer's row when no beat is
+  // ready, are fully written. A freed beat counts on the edge at which the
+  // macro takes it, long before a read admitted on the count.
+  logic [ROW_W-1:0] ready_row;
 
   always_comb begin
-    oldest_row = '0;
+    ready_row = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      oldest_row = oldest_row | ({ROW_W{oldest[i]}} & row_q[i]);
+      ready_row = ready_row | ({ROW_W{ready_q[i]}} & row_q[i]);
     end
   end
 
-  assign rows_loaded = (ready_q != '0) ? {1'b0, oldest_row} : {1'b0, seq_row_q};
+  assign rows_loaded = (ready_q != '0) ? {1'b0, ready_row} : {1'b0, seq_row_q};
 
 endmodule
