@@ -108,10 +108,13 @@ own and serves every presented candidate whose word equals the winner's
 with the same read. A port's oldest presented entry goes ahead of second
 entries, then the older entry wins, and remaining ties go to a port
 priority that rotates every cycle. A port can win two banks, or have both
-entries in one word, so it has two return paths. The loader writes at the
-lowest priority: any of its 8 buffered beats whose bank has no read
-candidate may be written, and its oldest beat wins once it has lost 8
-cycles to reads.
+entries in one word, so it has two return paths. The loader's write goes
+ahead of the reads: a beat is written in the cycle after it is placed in
+the window, and the read candidates of its bank wait. The depth stream
+brings one beat a cycle over a credit loop of eight cycles with eight
+credits and the loader writes at most one, so a write cycle lost to reads
+would delay the rest of the frame, whereas a read port can be served twice
+in a later cycle.
 
 Depth window interlock and frames
 ---------------------------------
@@ -468,40 +471,53 @@ figure is ``1000 x 400 x 64 / cycles``, from the first beat accepted on
 either input to the last beat of the output, and must be at least 875, so
 at most 29,257 cycles for 25,600 cycles of work.
 
+The scene is a flat wall 2 m in front of the camera that fills the
+512 x 384 frame (FX = FY = 300, CX = 256, CY = 192 pixels). The volume has
+10 mm voxels, its axes along the camera's and its voxel (0, 0, 0) at
+(-520, -1278, 2000) mm. It holds 32 rows of blocks one block deep, with
+``bx`` from 0 to 11 in even rows and 0 to 12 in odd rows, and the headers
+cover rows 0 to 17 for ``by = 0`` up to 366 to 383 for ``by = 31``. They
+are sorted by ``v_lo`` and then ``bx`` and go to the lanes in turn. The
+depth frame is a plane at 2,035 mm with 12 mm of noise and 2% of the
+pixels 0. The same wall turned by 0.3 rad of yaw and 0.1 rad of roll is
+held to the same figure.
+
 .. list-table::
    :header-rows: 1
 
    * - loss
      - cycles
+   * - first rows of the frame before the first admission (18 rows of 64 beats)
+     - about 1,160
    * - pipeline fill and drain
-     - about 770
-   * - first rows of the frame before the first admission (12 rows of 64 beats)
-     - about 770
+     - about 350
    * - block turnaround in a lane
      - 0
    * - bank conflicts and loader writes
      - at most 2,100
 
-The 2,100 cycles of conflicts over 25,600 cycles require each port to be
-served in at least 92% of cycles. The depth stream also bounds the figure:
-row ``v`` is loaded no earlier than ``64 (v + 1)`` cycles after the first
-depth beat of a 512-pixel frame, and the last block still needs about 540
-cycles of read, pipe and drain. The workload therefore uses a 512 x 384
-frame, whose last row is loaded after about 24,600 cycles, inside the
-limit. A frame used down to row 479 could not reach 875.
+On this scene the depth stream sets the pace. A row of blocks is 12.5
+blocks (800 cycles of lane work) and needs 12 more image rows, which the
+stream delivers in 768 cycles. The stream therefore stays ahead of the
+lanes only while the loader loses fewer than about 32 cycles for each row
+of blocks, and it has no slack to make them up. This is why the loader's
+writes go ahead of the reads. The read ports absorb the conflicts instead,
+and their service alone does not bound the figure: on the turned wall the
+worst port is served in 88.1% of its pending cycles (model) and the figure
+equals that of the same wall with no depth reads at all. A frame used down
+to row 479 could not reach 875.
 
 Crossbar model results
 ----------------------
 
 The reference model's cycle-level crossbar decided the hash and the
-arbitration on the sustained workload (a tilted plane with relief at 1.3 to
-1.7 m, 6 mm voxels, 400 blocks sorted by ``v_lo`` down to row 325 of a
-512 x 384 frame). With the first mapping, bank ``(c + 4r) mod 16`` and
+arbitration on the first sustained workload (a tilted plane with relief at
+1.3 to 1.7 m, 6 mm voxels, 400 blocks sorted by ``v_lo`` down to row 325
+of a 512 x 384 frame). With the first mapping, bank ``(c + 4r) mod 16`` and
 plain oldest-first arbitration, the worst port was served in 87.6% of its
-pending cycles, under the 94% that the plan asks of the model. Most lost
-grants were between lanes two blocks apart, whose words were 4 tiles and
-one row apart and shared a bank. The new hash separates them, and the
-arbitration and loader rules above recover the rest.
+pending cycles. Most lost grants were between lanes two blocks apart, whose
+words were 4 tiles and one row apart and shared a bank. The new hash
+separates them.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +534,6 @@ arbitration and loader rules above recover the rest.
    * - cycles with a bank conflict
      - 9,449
      - 5,660
-   * - loader cycles lost to reads
-     - 4,679
-     - 59
    * - cycles, first input beat to last output beat
      - 26,252
      - 26,251
@@ -530,10 +543,53 @@ arbitration and loader rules above recover the rest.
 
 The figure does not move with the hash on this scene: two return paths and
 16-entry queues absorb the conflicts, and the one-beat-per-cycle streams
-set the pace. The service margin is thin and depends on the scene. On four
-other generated scenes the worst port ranged from 90.6% (9 mm voxels) to
-94.9%. The model leaves out AXI, resets, commits and output back-pressure,
-and its lane latencies are estimates.
+set the pace. On four other generated scenes the worst port ranged from
+90.6% (9 mm voxels) to 94.9%.
+
+The loader's rule was decided on the wall scenes of section Throughput,
+with the model's loader built as the RTL's: one beat sequenced a cycle, a
+write no earlier than two cycles after a beat arrives, and credits back at
+the source four cycles after the write. The model's cycle counts lie within
+0.2% of the testbench's on the flat, turned and no-read walls and on the
+first workload. The no-read wall moves CX so that no voxel reads depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (model)
+     - idle banks only, forced after 8 lost cycles
+     - ahead of the reads
+   * - flat wall, cycles (figure)
+     - 29,389 (871.1)
+     - 27,153 (942.8)
+   * - turned wall, cycles (figure)
+     - 29,529 (866.9)
+     - 27,151 (942.9)
+   * - no-read wall, cycles (figure)
+     - 27,144 (943.1)
+     - 27,144 (943.1)
+   * - first workload, cycles (figure)
+     - 26,251 (975.2)
+     - 26,252 (975.2)
+   * - loader cycles lost to reads, flat / turned wall
+     - 3,487 / 4,140
+     - 0 / 0
+   * - last image row loaded, flat wall
+     - cycle 28,066
+     - cycle 24,579
+   * - worst port service, flat / turned wall
+     - 96.05% / 90.32%
+     - 93.64% / 88.11%
+   * - mean port service, flat / turned wall
+     - 96.90% / 91.93%
+     - 94.15% / 89.17%
+
+Two milder rules recover little. Forcing the oldest beat once six of the
+eight slots are used changes nothing, because the credit loop leaves the
+slots nearly empty, and at four slots it gives 878.4 and 877.3. A
+starvation limit of 2 gives 872.7 and 878.3. The model leaves out AXI,
+resets, commits and output back-pressure, and its lane latencies are
+estimates.
 
 Measured size
 -------------
@@ -589,8 +645,9 @@ The model computes the voxel arithmetic bit for bit and models the
 crossbar cycle by cycle, and it decides the tiling, hash and arbitration
 on the workload. The self-checking top-level testbench is written from the
 interface specification by an author other than the RTL's, with its own
-implementation of the arithmetic. Its workload run prints the throughput
-figure and gives the activity for power. It also runs blocks whose last
+implementation of the arithmetic. Its workload runs, on the flat and the
+turned wall, print the throughput figure, and the flat wall's gives the
+activity for power. It also runs blocks whose last
 voxel is the only one that reads depth, each the last block of its lane
 before a frame start, at every value of the pipe's block counters. A gate
 that closed on such a voxel would stop the output stream.
