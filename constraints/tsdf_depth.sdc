@@ -15,9 +15,10 @@ set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE
 if {$scan_en_free} {
   # Setup of the scan enable is timed at the 5 ns shift period by sign-off, not at the core clock.
   set_false_path -setup -from [get_ports scan_en]
-} else {
-  # Functional mode holds every scan mux and clock gate test enable off, shift mode holds them on.
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} elseif {$mode ne "shift"} {
+  # Functional mode holds every scan mux and clock gate test enable off. In shift mode
+  # scan_en is timed from the test group's budget like the other partition ports.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DERATES

@@ -20,9 +20,10 @@ set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE
 if {$scan_en_free} {
   # Setup of the scan enable is timed at the 5 ns shift period by sign-off, not at the core clock.
   set_false_path -setup -from [get_ports scan_en]
-} else {
-  # Functional mode holds every scan mux and clock gate test enable off, shift mode holds them on.
-  set_case_analysis $shift [get_ports scan_en]
+} elseif {!$shift} {
+  # Functional mode holds every scan mux and clock gate test enable off. In shift mode
+  # scan_en is timed from its input delay below.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DERATES
@@ -92,6 +93,10 @@ set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[23]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
+if {$shift || $scan_en_free} {
+  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 if {!$shift && $scan_en_free} {
   # The flow keeps the hold checks of the scan ports, so that their first and last flops
   # get hold repair for shift mode (-74 ps in flat timing when they were cut, run 27).
