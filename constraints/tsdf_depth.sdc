@@ -2,6 +2,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
+set abstract [expr {[info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW) eq "abstract"}]
 
 # CLOCK
 set period [expr {$mode eq "shift" ? 5000.0 : 740.7}]
@@ -13,11 +14,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees the shift paths.
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
 if {$scan_en_free} {
-  # Setup of the scan enable is timed at the 5 ns shift period by sign-off, not at the core clock.
+  # Setup of the scan enable is timed by sign-off in shift mode, at the 5 ns period from
+  # the test group's budget, not at the core clock.
   set_false_path -setup -from [get_ports scan_en]
-} elseif {$mode ne "shift"} {
-  # Functional mode holds every scan mux and clock gate test enable off. In shift mode
-  # scan_en is timed from the test group's budget like the other partition ports.
+} elseif {$mode ne "shift" && !$abstract} {
+  # Functional mode holds every scan mux and clock gate test enable off. The timing view
+  # leaves scan_en free, since with the constant its Liberty has no arc on scan_en and the
+  # top could not time the enable in shift mode.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -32,7 +35,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
 # Abstract views are written without a driving cell, which would else be counted into every arc.
-if {![info exists ::env(SDC_VIEW)] || $::env(SDC_VIEW) ne "abstract"} {
+if {!$abstract} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

@@ -18,11 +18,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 # The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees the shift paths.
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
 if {$scan_en_free} {
-  # Setup of the scan enable is timed at the 5 ns shift period by sign-off, not at the core clock.
+  # Setup of the scan enable is timed by sign-off in shift mode, at the 5 ns period from
+  # the scan ports' budget, not at the core clock.
   set_false_path -setup -from [get_ports scan_en]
 } elseif {!$shift} {
-  # Functional mode holds every scan mux and clock gate test enable off. In shift mode
-  # scan_en is timed from its input delay below.
+  # Functional mode holds every scan mux and clock gate test enable off.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -75,7 +75,8 @@ set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # SCAN
 # The aclk chain is stitched last, on scan_in[23] and scan_out[23], so its ports are timed
-# on aclk and every scan path stays within one clock.
+# on aclk and every chain stays within one clock. scan_en is timed on clk, and reaches the
+# aclk chain as a crossing between the two related clocks.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 set scan_budget [expr {$shift ? 1500 : 0}]
