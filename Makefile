@@ -264,8 +264,16 @@ $(1)-route: $(BUILD)/$(1)/route.done
 $(1)-eco: $(BUILD)/$(1)/eco.done
 $(1)-final: $(BUILD)/$(1)/final_report.done
 
-$(1)-early: $(BUILD)/$(1)/report.done
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+# Each early run has its own folder, which the run empties first. A FAIL or ERROR verdict
+# fails the rule, and the verdict's lines are printed either way.
+$(1)-early: $(BUILD)/$(1)/place.done
+	mkdir -p $(BUILD)/signoff
+	@start=$$$$(date +%s); status=0; \
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def -j $(NUM_CORES) --out $(BUILD)/signoff/$(1).early \
+	  > $(BUILD)/signoff/$(1).early.log 2>&1 || status=$$$$?; \
+	grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF) " $(BUILD)/signoff/$(1).early.log || tail -20 $(BUILD)/signoff/$(1).early.log; \
+	echo "== $(1): early sign-off on place.def, exit $$$$status, $$$$(( $$$$(date +%s) - start )) s"; \
+	exit $$$$status
 endef
 
 SESSION_LIBS_tsdf_lane := $(LIB_DIR)/fakeram_256x64.lib
@@ -343,7 +351,8 @@ check: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_DONE))
 
 # Each planted fault must fail the check: a cell in the top's keep-out and a lane pin on M6,
 # and after routing a net without wiring and a wire above the level's limit. At the final
-# stage the routed slack gate must also catch each of its faulty reports.
+# stage the routed slack gate must also catch each of its faulty reports, among them more
+# unconstrained endpoints than the pending row counts and a row without a count.
 check-fails: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_DONE))
 	python3 scripts/break_def.py $(BUILD) $(CHECK_FAULTY) --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS)
 	python3 scripts/check_floorplan.py --build $(BUILD) --stage $(CHECK_STAGE) --faults $(CHECK_FAULTY)/faults.json
@@ -379,15 +388,18 @@ bench:
 
 # SLACK
 # Negative slack passes only while signoff/pending lists it. After routing, DRC markers
-# and unconstrained endpoints are held to the same list.
+# and unconstrained endpoints are held to the same list, and unconstrained endpoints also
+# to the count with which their row begins.
 slack: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(if $(filter place,$(CHECK_STAGE)),report.done,final_report.done))
 	python3 scripts/check_slack.py --build $(BUILD) --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS)
 
 # CI
-# Every level at full size through detailed routing, ECO and GDS, then the project's own
-# checks on the routed layouts.
+# Every level at full size through detailed routing, ECO and GDS, then sign-off's early run
+# on each level's placed DEF, one level at a time and all three even when one fails, and
+# the project's own checks on the routed layouts.
 ci: test-model lock bench reset-check reset-check-fails
 	$(MAKE) -j2 final NUM_CORES=$(NUM_CORES)
+	$(MAKE) -k early NUM_CORES=$(NUM_CORES)
 	$(MAKE) check check-fails slack
 	$(MAKE) equiv equiv-fails EQUIV_STAGE=final NUM_CORES=$(NUM_CORES)
 	$(MAKE) scan-sim scan-sim-fails NUM_CORES=$(NUM_CORES)

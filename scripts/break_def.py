@@ -128,14 +128,19 @@ def write_cases(out, level):
         ("setup", {"SS": {"setup_wns_ps": -1.5, "setup_tns_ps": -3.0}}, "", "", "routed setup"),
         ("hold", {"FF": {"hold_wns_ps": -0.5}}, "", "", "routed hold"),
         ("unconstrained", {"SS": {"unconstrained_endpoints": 3}}, "", "", "routed unconstrained"),
+        ("unconstrained-over", {"FF": {"unconstrained_endpoints": 35}}, "",
+         f"{level}-routed-unconstrained  34 endpoints that functional mode does not time\n", "routed unconstrained"),
+        ("unconstrained-uncounted", {"SS": {"unconstrained_endpoints": 3}}, "",
+         f"{level}-routed-unconstrained  the scan inputs that case analysis cuts\n", "routed unconstrained"),
         ("drc", {}, MARKER, "", "routed drc"),
         ("missing", {"FF": None}, "", "", "reports"),
         ("missing-drc", {}, None, "", "reports"),
         ("drc-unparsed", {}, MARKER + "  an unknown line\n", "", "reports"),
         ("stale", {}, "", f"{level}-routed-setup  no longer failing\n", "routed setup"),
         ("unknown-key", {}, "", f"{level}-routed-slack  misspelt\n", "pending"),
-        ("listed", {"SS": {"setup_wns_ps": -1.5, "setup_tns_ps": -3.0}}, MARKER,
-         f"{level}-routed-setup  known\n{level}-routed-drc  known\n", None),
+        ("listed", {"SS": {"setup_wns_ps": -1.5, "setup_tns_ps": -3.0, "unconstrained_endpoints": 34}}, MARKER,
+         f"{level}-routed-setup  known\n{level}-routed-drc  known\n"
+         f"{level}-routed-unconstrained  34 endpoints that functional mode does not time\n", None),
     ]
     listing = []
     for name, changes, drc, pending, fails in cases:

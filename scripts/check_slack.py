@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -12,6 +13,7 @@ FIGURES = ("setup_wns_ps", "hold_wns_ps")
 CORNERS = ("SS", "FF")
 ROUTED = ("setup", "hold", "drc", "unconstrained")
 DRC_LINES = ("violation type:", "srcs:", "bbox =")
+LISTED_COUNT = re.compile(r"(\d+) endpoints?\b")
 
 
 def read_report(path):
@@ -75,11 +77,25 @@ def routed(build, level, pending):
     failing["unconstrained"] = any(figures[corner]["unconstrained_endpoints"] > 0 for corner in CORNERS)
     detail["unconstrained"] = ", ".join(f"{corner} {figures[corner]['unconstrained_endpoints']:.0f}" for corner in CORNERS) + " endpoints"
 
+    # The unconstrained row starts with the count that it excuses ("34 endpoints ..."), and
+    # passes only while no corner has more. A row without a count excuses nothing.
+    key = f"{level}-routed-unconstrained"
+    over = False
+    if key in pending:
+        match = LISTED_COUNT.match(pending[key])
+        worst = max(figures[corner]["unconstrained_endpoints"] for corner in CORNERS)
+        if not match:
+            over = True
+            detail["unconstrained"] += ", the row states no count"
+        else:
+            over = worst > int(match.group(1))
+            detail["unconstrained"] += f", {'more than ' if over else ''}{match.group(1)} listed"
+
     failed = []
     for name in ROUTED:
         key = f"{level}-routed-{name}"
         listed = key in pending
-        ok = failing[name] == listed
+        ok = failing[name] == listed and not (name == "unconstrained" and over)
         state = ("listed" if failing[name] else "listed, stale") if listed else "not listed"
         print(f"{'pass' if ok else 'FAIL'}  {level:<11} {'routed ' + name:<20} {detail[name]}, {key} {state}")
         if not ok:
