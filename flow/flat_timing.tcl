@@ -112,10 +112,28 @@ puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 
+# SCAN ENABLE
+# The worst setup and hold slack from scan_en, which shift mode times and functional mode
+# holds at 0, so that the enable's tree into every partition copy shows in the summary.
+foreach {delay side} {max setup min hold} {
+  set worst ""
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts $summary [format "scan_en_%s_ps %s" $side [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]]
+}
+
 report_checks -path_delay max -group_path_count 20 -format end > $out/paths.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $out/paths.rpt
 report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 1 >> $out/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 1 >> $out/paths.rpt
+if {$mode eq "shift"} {
+  report_checks -from [get_ports scan_en] -path_delay max -fields {cap slew fanout} -digits 1 >> $out/paths.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -fields {cap slew fanout} -digits 1 >> $out/paths.rpt
+}
 
 # PORT GROUPS
 # The worst setup and hold slack through each port group of every partition copy, by the

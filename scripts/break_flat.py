@@ -52,6 +52,10 @@ def missing_line(folder):
     edit(folder / "func_SS" / "timing.rpt", r"^setup_wns_ps .*\n", "")
 
 
+def scan_enable_untimed(folder):
+    edit(folder / "shift_SS" / "timing.rpt", r"^scan_en_setup_ps .*$", "scan_en_setup_ps untimed")
+
+
 def port_twice(folder):
     edit(folder / "func_SS" / "roundtrip.rpt", r"^(lane \S+ pipe \d+) port [1-9]\d* ", r"\1 port 0 ")
 
@@ -67,6 +71,7 @@ CASES = {
     "unregistered-port": (unregistered_port, "func_SS.*port registers.*1 not registered"),
     "missing-line": (missing_line, "func_SS.*lacks setup_wns_ps"),
     "port-twice": (port_twice, "func_SS.*roundtrip.*reach depth ports"),
+    "scan-enable-untimed": (scan_enable_untimed, "shift_SS.*scan_en.*setup untimed"),
 }
 
 

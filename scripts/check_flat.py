@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -18,6 +19,7 @@ TIMING_KEYS = {
     "unannotated_loaded": int,
     "unconstrained_endpoints": int, "unconstrained_cut": int, "unconstrained_idle": int,
     "unconstrained_open": int,
+    "scan_en_setup_ps": str, "scan_en_hold_ps": str,
 }
 ROUND_TRIP_FIELDS = ("lane", "pipe", "port", "request", "depth", "data", "response", "total")
 
@@ -135,6 +137,14 @@ def check_timing(verdict, session, mode, corner, timing, pending, ideal_ok):
     cut, idle, left = timing["unconstrained_cut"], timing["unconstrained_idle"], timing["unconstrained_open"]
     verdict.item(left == 0 and cut + idle + left == count, session, "unconstrained",
                  f"{left} open, {cut} cut by full false paths, {idle} input ports that drive nothing")
+    # Shift mode times scan_en into every scan mux and clock gate, and functional mode holds it at 0.
+    enable = (timing["scan_en_setup_ps"], timing["scan_en_hold_ps"])
+    if mode == "shift":
+        timed = all(re.fullmatch(r"-?\d+(\.\d+)?", value) for value in enable)
+        verdict.item(timed, session, "scan_en", f"setup {enable[0]} ps, hold {enable[1]} ps; shift mode must time it")
+    else:
+        verdict.item(enable == ("untimed", "untimed"), session, "scan_en",
+                     f"setup {enable[0]}, hold {enable[1]}; functional mode holds it at 0")
     verdict.item(timing["unannotated_loaded"] == 0, session, "parasitics",
                  f"{timing['unannotated_loaded']} loaded nets without parasitics")
     clocks_ok = timing["clocks"] == "propagated" or (ideal_ok and timing["clocks"] == "ideal")
