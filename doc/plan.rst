@@ -479,8 +479,8 @@ The scene is a flat wall 2 m in front of the camera that fills the
 cover rows 0 to 17 for ``by = 0`` up to 366 to 383 for ``by = 31``. They
 are sorted by ``v_lo`` and then ``bx`` and go to the lanes in turn. The
 depth frame is a plane at 2,035 mm with 12 mm of noise and 2% of the
-pixels 0. The same wall turned by 0.3 rad of yaw and 0.1 rad of roll is
-held to the same figure.
+pixels 0. The same wall turned by 0.3 rad of yaw and 0.1 rad of roll in
+the pose, with the translation kept, is held to the same figure.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,7 @@ lanes only while the loader loses fewer than about 32 cycles for each row
 of blocks, and it has no slack to make them up. This is why the loader's
 writes go ahead of the reads. The read ports absorb the conflicts instead,
 and their service alone does not bound the figure: on the turned wall the
-worst port is served in 88.1% of its pending cycles (model) and the figure
+worst port is served in 85.6% of its pending cycles (model) and the figure
 equals that of the same wall with no depth reads at all. A frame used down
 to row 479 could not reach 875.
 
@@ -550,8 +550,8 @@ The loader's rule was decided on the wall scenes of section Throughput,
 with the model's loader built as the RTL's: one beat sequenced a cycle, a
 write no earlier than two cycles after a beat arrives, and credits back at
 the source four cycles after the write. The model's cycle counts lie within
-0.2% of the testbench's on the flat, turned and no-read walls and on the
-first workload. The no-read wall moves CX so that no voxel reads depth.
+0.2% of the testbench's on the flat and no-read walls and on the first
+workload, and within 0.5% on the turned wall. The no-read wall moves CX so that no voxel reads depth.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +563,7 @@ first workload. The no-read wall moves CX so that no voxel reads depth.
      - 29,389 (871.1)
      - 27,153 (942.8)
    * - turned wall, cycles (figure)
-     - 29,529 (866.9)
+     - 30,073 (851.3)
      - 27,151 (942.9)
    * - no-read wall, cycles (figure)
      - 27,144 (943.1)
@@ -572,22 +572,24 @@ first workload. The no-read wall moves CX so that no voxel reads depth.
      - 26,251 (975.2)
      - 26,252 (975.2)
    * - loader cycles lost to reads, flat / turned wall
-     - 3,487 / 4,140
+     - 3,487 / 3,952
      - 0 / 0
    * - last image row loaded, flat wall
      - cycle 28,066
      - cycle 24,579
    * - worst port service, flat / turned wall
-     - 96.05% / 90.32%
-     - 93.64% / 88.11%
+     - 96.05% / 91.01%
+     - 93.64% / 85.59%
    * - mean port service, flat / turned wall
-     - 96.90% / 91.93%
-     - 94.15% / 89.17%
+     - 96.90% / 91.64%
+     - 94.15% / 87.69%
 
 Two milder rules recover little. Forcing the oldest beat once six of the
 eight slots are used changes nothing, because the credit loop leaves the
 slots nearly empty, and at four slots it gives 878.4 and 877.3. A
-starvation limit of 2 gives 872.7 and 878.3. The model leaves out AXI,
+starvation limit of 2 gives 872.7 and 878.3. These two pairs are the flat
+wall and the wall turned about its centre, the turned wall until the
+rotation went into the pose. The model leaves out AXI,
 resets, commits and output back-pressure, and its lane latencies are
 estimates.
 

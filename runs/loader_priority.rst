@@ -3,7 +3,7 @@ u_depth: the loader's write ahead of the reads
 
 The first sustained workload stopped at row 325 of the 512 x 384 frame, so the depth
 stream finished long before the lanes needed its last rows and hid how slowly it was
-loaded. On a wall that fills the frame the testbench gave 872 per mille, and 866 with the
+loaded. On a wall that fills the frame the testbench gave 872 per mille, and 849 with the
 wall turned, under the 875 of the plan. With CX moved so that no voxel reads depth the
 same wall gave 944.
 
@@ -15,14 +15,15 @@ the reads after it had lost 8 cycles. The depth stream brings one beat a cycle o
 eight-cycle credit loop with eight credits, and the loader writes at most one beat a
 cycle, so the loop has no slack: every cycle in which all ready beats lost their banks to
 reads delayed the rest of the frame. On the flat wall the model counts 3,487 such cycles
-(4,140 on the turned wall), and the last image row was loaded at cycle 28,066 in place of
+(3,952 on the turned wall), and the last image row was loaded at cycle 28,066 in place of
 24,579. The lanes then waited on rows. A read port that loses a cycle to a write catches
 up, because it can be served twice in a cycle on its two return paths.
 
 We first brought the model's loader in line with the RTL (one beat sequenced a cycle, the
 write no earlier than two cycles after arrival, one starvation count on the oldest ready
 beat, credits back four cycles after the write). Its cycle counts then lay within 0.2% of
-the testbench's on all four scenes. The earlier model's loader took every beat at once
+the testbench's on all four scenes, and within 0.5% on the turned wall as it is now
+committed (30,073 against 30,145 before, 27,151 against 27,279 after). The earlier model's loader took every beat at once
 and returned its credit two cycles after the write.
 
 Fix
@@ -51,6 +52,11 @@ banks' busy flags left the write choice. ``depth_load`` lost its ``bank_busy`` i
      - 29,343 (872)
      - 27,118 (944)
    * - turned wall, cycles (figure)
+     - 30,073 (851.3)
+     - 27,151 (942.9)
+     - 30,145 (849)
+     - 27,279 (938)
+   * - turned wall about its centre, cycles (figure)
      - 29,529 (866.9)
      - 27,151 (942.9)
      - 29,555 (866)
@@ -66,24 +72,35 @@ banks' busy flags left the write choice. ``depth_load`` lost its ``bank_busy`` i
      - 26,224 (976)
      - 26,225 (976)
    * - loader cycles lost to reads, flat / turned wall
-     - 3,487 / 4,140
+     - 3,487 / 3,952
      - 0 / 0
      -
      -
    * - worst port service, flat / turned wall
-     - 96.05% / 90.32%
-     - 93.64% / 88.11%
+     - 96.05% / 91.01%
+     - 93.64% / 85.59%
      -
      -
 
-Other rules in the model (flat / turned wall figure): forced at six used slots 871.1 /
-866.8, at four used slots 878.4 / 877.3, starvation limit 2 872.7 / 878.3.
+Other rules in the model (flat wall / wall turned about its centre, figure): forced at
+six used slots 871.1 / 866.8, at four used slots 878.4 / 877.3, starvation limit 2
+872.7 / 878.3.
+
+The turned wall first measured 30,005 to 30,191 cycles on the old loader. The committed
+scene of commit ebb5a2f turned the volume and the plane about the wall's centre and gave
+29,555. With the rotation taken into the pose and the flat wall's translation kept, the
+scene now in ``tests/cases/workload_turned``, the old loader gives 30,145 cycles in the
+testbench and 30,073 in the model, and the model serves the oldest presented entry of
+each port in 90.40% to 91.70% of its pending cycles. Turned about the camera's centre
+the scene gives 29,649 (model, yaw then roll) and 30,007 (roll then yaw); about the
+wall's centre with the other orders and signs, 29,386 to 29,720. The depth noise does
+not change the cycle counts.
 
 Every run of ``tb/runs.txt`` passes with the change, every block's checksum matches on
 all four scenes, and the two workload runs fail on the old loader::
 
     [29651] BENCH FAIL workload: throughput 872 per mille is below 875 [spec throughput goal of the workload, 875 per mille]
-    [29863] BENCH FAIL workload: throughput 866 per mille is below 875 [spec throughput goal of the workload, 875 per mille]
+    [30453] BENCH FAIL workload: throughput 849 per mille is below 875 [spec throughput goal of the workload, 875 per mille]
 
 Each lane had 22,942 cycles without an output beat on the flat wall before and 20,717
 after, of 29,343 and 27,118.

@@ -27,7 +27,7 @@ CY = 192.0
 VOXEL_MM = 10.0
 WALL_MM = 2035.0
 ORIGIN_MM = (-520.0, -1278.0, 2000.0)  # camera position of voxel (0, 0, 0) on the flat wall
-PIVOT_MM = (0.0, 0.0, WALL_MM)        # the turned wall turns about this point
+PIVOT_MM = (0.0, 0.0, WALL_MM)        # centre of the flat wall, on the optical axis
 BLOCK_ROWS = 32
 NOISE_MM = 12.0
 DROPOUT_PERCENT = 2
@@ -38,15 +38,20 @@ W_OBS = 1
 W_MAX = 100
 
 # SCENES
+# turn "pose": the rotation goes into the pose and the translation stays
+# that of the flat wall. turn "centre": the volume and the wall turn about
+# PIVOT_MM, so the wall keeps crossing the optical axis at 2,035 mm.
 # The no-read wall moves the principal point far to the right, so that no
 # voxel reads depth, and keeps the flat wall's headers, so that its blocks
 # still wait for their rows.
 SCENES = {
-    "wall": {"yaw": 0.0, "roll": 0.0, "cx": CX, "seed": 1, "rows": "wall",
+    "wall": {"yaw": 0.0, "roll": 0.0, "turn": "pose", "cx": CX, "seed": 1, "rows": "wall",
              "directory": HERE / "workload"},
-    "turned": {"yaw": 0.3, "roll": 0.1, "cx": CX, "seed": 2, "rows": "turned",
+    "turned": {"yaw": 0.3, "roll": 0.1, "turn": "pose", "cx": CX, "seed": 2, "rows": "turned",
                "directory": HERE / "workload_turned"},
-    "noread": {"yaw": 0.0, "roll": 0.0, "cx": 2000.0, "seed": 1, "rows": "wall",
+    "centred": {"yaw": 0.3, "roll": 0.1, "turn": "centre", "cx": CX, "seed": 2, "rows": "centred",
+                "directory": None},
+    "noread": {"yaw": 0.0, "roll": 0.0, "turn": "pose", "cx": 2000.0, "seed": 1, "rows": "wall",
                "directory": None},
 }
 COMMITTED = ("wall", "turned")
@@ -64,9 +69,23 @@ def rotation(yaw, roll):
     return tuple(tuple(sum(ry[i][k] * rz[k][j] for k in range(3)) for j in range(3)) for i in range(3))
 
 
-def origin(rot):
-    offset = [ORIGIN_MM[axis] - PIVOT_MM[axis] for axis in range(3)]
-    return [PIVOT_MM[axis] + sum(rot[axis][step] * offset[step] for step in range(3)) for axis in range(3)]
+def turn(rot, pivot, point):
+    offset = [point[axis] - pivot[axis] for axis in range(3)]
+    return [pivot[axis] + sum(rot[axis][step] * offset[step] for step in range(3)) for axis in range(3)]
+
+
+# Camera position of voxel (0, 0, 0).
+def origin(rot, mode):
+    if mode == "centre":
+        return turn(rot, PIVOT_MM, ORIGIN_MM)
+    return list(ORIGIN_MM)
+
+
+# A point of the wall: the flat wall's PIVOT_MM, carried with the volume.
+def wall_point(rot, mode):
+    if mode == "centre":
+        return list(PIVOT_MM)
+    return turn(rot, ORIGIN_MM, PIVOT_MM)
 
 
 def config_words(scene="wall"):
@@ -79,17 +98,17 @@ def config_words(scene="wall"):
              W_OBS | (W_MAX << 16),
              q16(FX), q16(FY), q16(spec["cx"]), q16(CY)]
     words += [q16(rot[axis][step] * VOXEL_MM) for axis in range(3) for step in range(3)]
-    words += [q16(value) for value in origin(rot)]
+    words += [q16(value) for value in origin(rot, spec["turn"])]
     return words
 
 
 # DEPTH FRAME
-# The wall is a plane through the pivot, turned with the volume.
-def surface_depth(rot, cx, u, v):
+# The wall is a plane turned with the volume.
+def surface_depth(rot, point, cx, u, v):
     normal = [rot[axis][2] for axis in range(3)]
     ray = ((u - cx) / FX, (v - CY) / FY, 1.0)
     along = sum(n * r for n, r in zip(normal, ray))
-    return sum(n * p for n, p in zip(normal, PIVOT_MM)) / along
+    return sum(n * p for n, p in zip(normal, point)) / along
 
 
 def dropout(u, v):
@@ -103,12 +122,13 @@ def dropout(u, v):
 def depth_frame(scene):
     spec = SCENES[scene]
     rot = rotation(spec["yaw"], spec["roll"])
+    point = wall_point(rot, spec["turn"])
     noise = random.Random(spec["seed"])
     frame = []
     for v in range(FRAME_H):
         row = []
         for u in range(FRAME_W):
-            depth = surface_depth(rot, spec["cx"], u, v) + noise.gauss(0.0, NOISE_MM)
+            depth = surface_depth(rot, point, spec["cx"], u, v) + noise.gauss(0.0, NOISE_MM)
             row.append(0 if dropout(u, v) else min(0xFFFF, max(1, int(round(depth)))))
         frame.append(row)
     return frame
