@@ -76,6 +76,7 @@
       "+test=frames",
       "+test=window",
       "+test=discard",
+      "+test=restart",
       "+test=resets",
       "+test=crossing",
       "+test=axi",

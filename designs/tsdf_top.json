@@ -80,6 +80,7 @@
       "+test=frames",
       "+test=window",
       "+test=discard",
+      "+test=restart",
       "+test=resets",
       "+test=crossing",
       "+test=axi",

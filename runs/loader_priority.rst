@@ -115,15 +115,27 @@ Hand mutations, each run through all twelve bench runs:
    * - the bank serves its reads in the cycle of a write
      - caught by 11 runs (all but ``axi``), checksums wrong from block 1
    * - the write is not held off in the cycle of a restart
-     - not caught
+     - not caught by the twelve; caught by ``restart`` (below)
    * - the bank clocks its output register in the cycle of a write
      - not caught; no port is served from it, so only power changes
    * - the write takes the youngest ready beat (before the age order was removed)
      - not caught; at most one beat is ready, which showed the age order was dead logic
 
 The restart mutant writes one old-frame beat that the restart also drops, so the loader
-returns two credits for it. No bench run reaches a restart with a beat ready and then
-holds the stream at the window long enough for the extra credit to overflow the slots.
+returns two credits for it. None of the twelve runs reaches a restart with a beat ready and
+then holds the stream at the window long enough for the extra credit to overflow the slots.
+The ``restart`` run does: ten 256-pixel frames of 144 to 160 rows at full rate, whose
+frame-start block covers rows 0 to 63 and holds the loader at row 64, and 1 to 4 blocks
+behind it on rows 60 to 84 or more. Each of the nine restarts after the first comes while
+the old frame streams at rows 95 to 103 of the loader with one beat ready, in slot 0, 1 or
+2, and every frame holds at row 64 (counted with a display in a scratch copy of
+``depth_load``, on the current RTL).
+On the mutant the next hold at row 64 takes a ninth beat with all eight slots used, the rows
+behind it come out one beat late, and the run fails from frame 1 on with 983 failures::
+
+    [8649] BENCH FAIL restart: block 3 (-1,-1,0) lane 1 voxel x0 y0 z0: got 00080c08, expected 0008126e, was 0000ca08 [spec Voxel arithmetic]
+
+On the current RTL it passes in 50,751 cycles (about 7 s of simulation).
 
 Synthesis of ``tsdf_depth`` (estimate before layout):
 
@@ -149,4 +161,4 @@ Synthesis of ``tsdf_depth`` (estimate before layout):
 Not checked: layout and sign-off timing of ``u_depth`` with the change, equivalence of
 its netlist (the freeze proof no longer applies, since cycles changed), the power
 figures, scenes with more conflicts than the walls (the 9 mm voxel scene had the worst
-port service before), and a check that would catch the restart mutant.
+port service before), and the restart run with the clock period or the block and depth rates varied.

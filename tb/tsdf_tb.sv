@@ -293,6 +293,7 @@ module tsdf_tb;
   int          blk_in_done [$];    // cycle of the last input beat
   int          blk_out_first [$];  // cycle of the first output beat
   int          blk_out_done [$];
+  int          blk_out_depth [$];  // depth beats of its frame taken at the last output beat
   logic [31:0] blk_sum_ref [$];    // workload checksum, or 0
   bit          blk_has_sum [$];
   int          blk_bad [$];        // beats with a voxel mismatch
@@ -536,6 +537,7 @@ module tsdf_tb;
     blk_in_done.push_back(-1);
     blk_out_first.push_back(-1);
     blk_out_done.push_back(-1);
+    blk_out_depth.push_back(-1);
     blk_sum_ref.push_back(32'd0);
     blk_has_sum.push_back(1'b0);
     blk_bad.push_back(0);
@@ -1031,6 +1033,7 @@ module tsdf_tb;
         blk_sum_out[id] = sum;
         if (beat == 63) begin
           blk_out_done[id] = cycle;
+          blk_out_depth[id] = frm_depth_beats[blk_frame[id]];
           if (blk_bad[id] != 0) begin
             bad_blocks = bad_blocks + 1;
             if (bad_blocks <= 40)
@@ -2021,6 +2024,60 @@ module tsdf_tb;
       end
     join
     check_counters("F1");
+  endtask
+
+  // F4 every window restart comes while the old frame still streams at full
+  // rate, so the loader holds placed beats of that frame at the restart.
+  // The frame-start block of each frame covers rows 0 to 63 and holds the
+  // loader at row 64 until it is done, with the loader's slots and the
+  // top's buffer full. The blocks behind it read rows 60 to 84 or more,
+  // across the hold. A credit returned twice for one beat lets the link
+  // deliver a beat with no free slot, and the rows behind it come out
+  // shifted.
+  task automatic test_restart();
+    cfg_t cfg;
+    int   frame;
+    int   id;
+    int   height;
+    int   last;
+    int   row;
+    int   row_min;
+    int   row_max;
+    full_rate();
+    both_reset(32);
+    for (int n = 0; n < 10; n++) begin
+      height = 144 + 8 * (n % 3);
+      cfg = plain_cfg(256, height, 1'b0);
+      frame = new_frame(cfg, 1'b1);
+      fill_depth(frame, 500, 3, 2, 2);
+      id = add_block(frame, make_header(n % 3 - 1, -7, 0, 0, 63, 1'b1), 0, INIT_RANDOM, 0);
+      for (int k = 0; k <= n % 4; k++)
+        id = add_block(frame, make_header(k % 2 - 1, k / 2 - 1, 0, 60, 84 + 2 * (n % 5), 1'b0), (k + 1) % 4,
+                       INIT_RANDOM, 0);
+      queue_depth(frame, 0, 0, 0);
+    end
+    note($sformatf("F4 %0d frames of 256 x 144 to 160, blocks on rows 0 to 63 and 60 to 84 or more",
+                   frm_cfg.size() - frame_floor));
+    run_scene(200000, "F4");
+    // the row of its depth that each frame had reached when its last block
+    // went out, just after the restart that ends it
+    row_min = 1 << 20;
+    row_max = 0;
+    for (int f = frame_floor; f < frm_cfg.size() - 1; f++) begin
+      last = -1;
+      foreach (blk_frame[b])
+        if (blk_frame[b] == f && (last < 0 || blk_out_done[b] > blk_out_done[last]))
+          last = b;
+      row = blk_out_depth[last] / (frame_width(frm_cfg[f]) / 8);
+      if (row >= frame_height(frm_cfg[f]))
+        fail(S_BENCH, $sformatf("F4: frame %0d streamed to its end before its last block went out", f));
+      if (row < row_min)
+        row_min = row;
+      if (row > row_max)
+        row_max = row;
+    end
+    note($sformatf("F4 depth row taken when a frame's last block went out: %0d to %0d", row_min, row_max));
+    check_counters("F4");
   endtask
 
   // Two small frames used by the reset and crossing tests.
@@ -3302,6 +3359,7 @@ module tsdf_tb;
       "frames":   test_frames();
       "window":   test_window();
       "discard":  test_discard();
+      "restart":  test_restart();
       "resets":   test_resets();
       "crossing": test_crossing();
       "axi":      test_axi();
