@@ -12,7 +12,8 @@ reviewer of the top grid's feed of the strip east of ``u_depth`` (V1 to V5),
 and by a fresh reviewer of the top grid within the layout rules, the cut
 partition pins and the spaced wires over the lanes (W1 to W5), and by a
 fresh reviewer of the bump columns moved onto ``u_depth``'s centre line
-(X1 to X6).
+(X1 to X6), and by a fresh reviewer of the loader's writes put ahead of the
+reads (Y1 to Y5).
 Each row gives the failing case that was shown, its severity, the fix now
 in the plan or the interface specification, and the test or run that
 covers it. Test names are testbench runs (``+test=NAME``) or model checks.
@@ -575,3 +576,54 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - low
      - The sentence is gone.
      - none needed
+   * - Y1
+     - A read presented alone into the bank that the loader writes in that
+       cycle returns in 10 cycles, and neither the plan nor the interface
+       said whether a loader write is a bank conflict, so a testbench from
+       the interface would flag reads on every workload while a frame
+       streams.
+     - medium
+     - The plan's round trip and the interface's depth read timing define a
+       conflict as a cycle in which the bank reads another word or takes a
+       depth write, each adding one cycle, with the write first and never on
+       the word being read.
+     - the round trip in flat timing counts conflict-free paths only; no
+       testbench run times a single read against a write
+   * - Y2
+     - The crossbar tables that justified the hash came from the loader rule
+       before this one, unlabelled, and the new rule's turned-wall service
+       (88.1% worst in the review's copy) misses the 92% and 94% targets
+       that earlier text set.
+     - low
+     - The tables name the loader rule they ran with, and the plan says that
+       port service is a diagnostic and the throughput figure the target.
+       The four other scenes were not run again under the new rule.
+     - ``make test-model``; the workload runs print service and figure
+   * - Y3
+     - The Throughput text said the depth stream sets the pace throughout
+       and that the turned wall equals the no-read wall, against its own
+       figures, and put pipeline fill and drain at 350 cycles where the
+       model gives 384.
+     - low
+     - The text now says the stream sets the start and leads later, gives
+       the testbench's counts for the three walls, and the table says about
+       380.
+     - bench ``test=workload`` on the flat and turned walls
+   * - Y4
+     - The plan tied the loader's credits to writes, but discarded beats are
+       never written, so by that text a reset or restart with 8 old beats
+       pending would stop the stream for good.
+     - low
+     - The plan says that every beat taken returns its credit once it is
+       written or discarded, as the interface's ``dl_credit`` row and the
+       RTL do.
+     - bench ``test=restart``, ``test=resets``
+   * - Y5
+     - The rule that a placed beat is written in the next cycle had no
+       exception for a window restart in between, so a block with
+       ``v_hi = 0`` could be admitted on an old row's count.
+     - low
+     - The plan says that a restart cancels the placed beat's write and
+       ``rows_loaded`` starts again at 0, which the loader does.
+     - bench ``test=restart`` (restarts with a beat ready); no run sweeps a
+       restart around the last beat of a row

@@ -270,19 +270,21 @@ in bits ``16k+15 : 16k`` and the leftmost pixel in bits 15:0. A row of
 of each frame. The stream is plain valid/ready on ``di_valid`` and
 ``di_ready``.
 
-The loader is in a frame from the ``di_sof`` beat that starts it until the
-next window restart. A ``di_sof`` beat starts row 0 of a new frame, and the
-count of loaded rows, only after a window restart that came after the
-previous frame started. After a ``clk`` reset, a ``di_sof`` beat also
-waits for the first window restart. Until then the top holds that beat and
-the beats behind it, so ``di_ready`` falls once the top's buffer (at most 24 beats)
-is full, and no beat is lost. Beats that
-are not ``di_sof`` are loaded while the loader is in a frame, and otherwise
-accepted and discarded: after a ``clk`` reset until the first ``di_sof``,
-and after a window restart the old frame's remaining beats until the next
-``di_sof``. Beats past row ``FRAME_H - 1`` of a frame are also accepted and
-discarded. A depth frame may end before row ``FRAME_H - 1`` when no block
-of its frame needs a row that it lacks.
+Depth frames pair with block frames in order: the n-th ``di_sof`` beat
+after a ``clk`` reset starts the depth frame of the n-th block frame. The
+loader is in a frame from the ``di_sof`` beat that starts it until the next
+window restart. A ``di_sof`` beat waits at the top until the window restart
+of its own block frame has come. Until then the top holds that beat and the
+beats behind it, so ``di_ready`` falls once the top's buffer (at most 24
+beats) is full, and no beat is lost. A block frame whose every block is
+error-flagged can end before its depth frame starts. That depth frame is
+then accepted and discarded whole, and the next ``di_sof`` beat is judged
+in the same way. Beats that are not ``di_sof`` are loaded while the loader
+is in a frame, and otherwise accepted and discarded: after a ``clk`` reset
+until the first ``di_sof``, and after a window restart the old frame's
+remaining beats until the next ``di_sof``. Beats past row ``FRAME_H - 1``
+of a frame are also accepted and discarded. A depth frame may end before
+row ``FRAME_H - 1`` when no block of its frame needs a row that it lacks.
 
 Register map
 ------------
@@ -435,14 +437,17 @@ low while ``ACTIVE_VALID`` is 0.
 
 A frame-start block is held before the capture of its header, and no
 other header is taken, until every earlier block has written back its last
-voxel. Then, in this order, the pending commit, if any, is applied and its
+voxel and the depth frame of the previous block frame has started. Then,
+in this order, the pending commit, if any, is applied and its
 broadcast completes, the depth window restarts (every reservation is gone,
 ``release_row`` and ``rows_loaded`` are 0), and the held block is captured
 and checked against the new frame. A frame therefore never sees a mixed
 configuration, and the last voxels of a frame are updated with its own
 truncation and weights. The first frame-start block after a ``clk`` reset
 restarts the window in the same way. After a ``clk`` reset software must
-set ``CTRL.COMMIT`` again, since the active set is invalid.
+set ``CTRL.COMMIT`` again, since the active set is invalid. A source that
+leaves out the depth frame of a block frame therefore holds the next frame
+start, with ``FRAME_HOLD`` at 1, until that depth frame comes.
 
 Depth window interlock
 ----------------------
@@ -745,7 +750,10 @@ distribution register not granted in the previous cycle.
 Depth read timing. From the lane's request register to the lane's response
 register a request without bank conflict takes 9 cycles: one to the
 station, one into ``tsdf_depth``, five inside it, one to the station and
-one to the lane. Requests of different ports to the same 128-bit word in
+one to the lane. A request meets a bank conflict in a cycle when its
+bank reads another word or takes a depth write, and each such cycle adds
+one to its round trip. The depth write goes first. A read and a write
+never meet on one word. Requests of different ports to the same 128-bit word in
 one cycle are all served by one read. A port can be served twice in a
 cycle, once on each return path. Responses of one port can arrive out of
 order.

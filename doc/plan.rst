@@ -114,7 +114,14 @@ the window, and the read candidates of its bank wait. The depth stream
 brings one beat a cycle over a credit loop of eight cycles with eight
 credits and the loader writes at most one, so a write cycle lost to reads
 would delay the rest of the frame, whereas a read port can be served twice
-in a later cycle.
+in a later cycle. A loader write is a bank conflict for the reads that
+it delays, and adds a cycle to their round trip. A read and a write never
+meet on one word, since the loader overwrites only rows below
+``release_row``. Every beat taken from the link returns its credit once it
+is written or discarded, so the beats discarded after a reset or a window
+restart never stop the stream. A window restart cancels the write of a
+beat that is placed but not yet written, and ``rows_loaded`` starts again
+at 0.
 
 Depth window interlock and frames
 ---------------------------------
@@ -144,13 +151,19 @@ below its ``v_hi`` and its own span is under ``R``, and so it always
 completes.
 
 A frame-start block is held before its load, and no other header is
-taken, until every earlier block has written back its last voxel. Then the
+taken, until every earlier block has written back its last voxel and the
+previous frame's depth frame has started at the top. Then the
 pending commit is applied, the window restarts and the held block goes
 ahead. Waiting for the write-back, and not only for the last depth
 response, keeps the last voxels of a frame on their own truncation and
 weights, because the back end reads them about ten cycles after the
 response. After a restart the loader discards the old frame's remaining
-beats until ``di_sof``. The source must send a frame-start header after
+beats until ``di_sof``. Depth frames pair with block frames in order. A
+frame whose blocks are all error-flagged can end before its depth frame
+starts, so the top and the loader each count the restarts not yet matched
+by a ``di_sof``, and the loader discards a whole depth frame whose block
+frame has already ended. The hold on the previous depth frame keeps those
+counts small (at most 1 at the top and 9 in the loader). The source must send a frame-start header after
 every header of the previous frame and before any other header of its own
 frame.
 
@@ -337,8 +350,10 @@ only. Setup uncertainty is 22 ps and hold 8 ps. A stage has 740.7 ps; about
 50 ps of clock-to-output, 25 ps of setup, the 22 ps uncertainty and about
 35 ps of derate leave about 600 ps of logic and wire.
 
-Depth round trip, conflict-free, from a lane's request register to its
-response register:
+Depth round trip without bank conflict, from a lane's request register to
+its response register (a request meets a conflict in each cycle in which
+its bank reads another word or takes a loader write, and each such cycle
+adds one):
 
 .. list-table::
    :header-rows: 1
@@ -490,28 +505,33 @@ the pose, with the translation kept, is held to the same figure.
    * - first rows of the frame before the first admission (18 rows of 64 beats)
      - about 1,160
    * - pipeline fill and drain
-     - about 350
+     - about 380
    * - block turnaround in a lane
      - 0
    * - bank conflicts and loader writes
      - at most 2,100
 
-On this scene the depth stream sets the pace. A row of blocks is 12.5
-blocks (800 cycles of lane work) and needs 12 more image rows, which the
-stream delivers in 768 cycles. The stream therefore stays ahead of the
-lanes only while the loader loses fewer than about 32 cycles for each row
-of blocks, and it has no slack to make them up. This is why the loader's
-writes go ahead of the reads. The read ports absorb the conflicts instead,
-and their service alone does not bound the figure: on the turned wall the
-worst port is served in 85.6% of its pending cycles (model) and the figure
-equals that of the same wall with no depth reads at all. A frame used down
+The depth stream sets the start. The first admission waits for 18 image
+rows, and the second and third rows of blocks start just as their last
+image rows land. After that the stream gains on the lanes, since a row of
+blocks is 12.5 blocks (800 cycles of lane work) and needs 12 more image
+rows, which the stream delivers in 768 cycles. Early in the frame it has no
+slack, so a write cycle lost to reads would hold the lanes. This is why the
+loader's writes go ahead of the reads. The read ports absorb the conflicts
+instead, and their service alone does not bound the figure: on the turned
+wall the worst port is served in 85.6% of its pending cycles (model), and
+the testbench counts 27,118 and 27,279 cycles on the flat and turned walls
+against 27,104 on the same wall with no depth reads. Port service is
+printed by the model and the testbench as a diagnostic, and the figure
+above is the target. A frame used down
 to row 479 could not reach 875.
 
 Crossbar model results
 ----------------------
 
 The reference model's cycle-level crossbar decided the hash and the
-arbitration on the first sustained workload (a tilted plane with relief at
+arbitration, with the loader then writing only into banks without read
+candidates, on the first sustained workload (a tilted plane with relief at
 1.3 to 1.7 m, 6 mm voxels, 400 blocks sorted by ``v_lo`` down to row 325
 of a 512 x 384 frame). With the first mapping, bank ``(c + 4r) mod 16`` and
 plain oldest-first arbitration, the worst port was served in 87.6% of its
@@ -544,12 +564,12 @@ separates them.
 The figure does not move with the hash on this scene: two return paths and
 16-entry queues absorb the conflicts, and the one-beat-per-cycle streams
 set the pace. On four other generated scenes the worst port ranged from
-90.6% (9 mm voxels) to 94.9%.
+90.6% (9 mm voxels) to 94.9%, with the same loader rule.
 
 The loader's rule was decided on the wall scenes of section Throughput,
 with the model's loader built as the RTL's: one beat sequenced a cycle, a
 write no earlier than two cycles after a beat arrives, and credits back at
-the source four cycles after the write. The model's cycle counts lie within
+the source four cycles after a beat is written or discarded. The model's cycle counts lie within
 0.2% of the testbench's on the flat and no-read walls and on the first
 workload, and within 0.5% on the turned wall. The no-read wall moves CX so that no voxel reads depth.
 
