@@ -184,6 +184,7 @@ module tsdf_tb;
   localparam string S_W1C        = "Concurrent accesses: ERROR.WINDOW W1C acts in exactly one clk cycle, an error in that cycle or later leaves it set";
   localparam string S_GOAL       = "throughput goal of the workload, 875 per mille";
   localparam string S_BENCH      = "bench setup";
+  localparam string S_ONE_SET    = "Configuration and frames: a frame never sees a mixed configuration";
 
   // Every failure names the run, the cycle and the rule of the specification
   // it checks; rule is a short quote, prefixed by its section.
@@ -282,6 +283,9 @@ module tsdf_tb;
   int          frm_sent [$];       // headers of the frame transferred
   int          frm_depth_start [$];  // cycle the di_sof beat of the frame was taken
   int          frm_depth_beats [$];  // beats of the frame taken
+  int          frm_depth_offer [$];  // cycle the di_sof beat of the frame was first offered
+  cfg_t        frm_cfg_alt [$];      // a second set the frame may run on
+  bit          frm_has_alt [$];
   logic [15:0] depth_pixel [$];
 
   logic [56:0] blk_header [$];
@@ -289,6 +293,7 @@ module tsdf_tb;
   int          blk_frame [$];
   int          blk_err [$];        // predicted at capture
   int          blk_seen_err [$];   // reported by the design
+  int          blk_flag_out [$];   // err on the first output beat
   int          blk_pause [$];      // idle cycles of the whole stream before the header
   int          blk_in_done [$];    // cycle of the last input beat
   int          blk_out_first [$];  // cycle of the first output beat
@@ -299,8 +304,12 @@ module tsdf_tb;
   int          blk_bad [$];        // beats with a voxel mismatch
   logic [31:0] blk_sum_out [$];
   logic [31:0] blk_sum_own [$];
+  int          blk_bad_alt [$];    // beats with a voxel mismatch against the second set
+  int          blk_set [$];        // 0 its frame's set, 1 the second set, -1 neither or not out
+  string       blk_diff [$];       // first mismatch against its frame's set
   logic [31:0] vox_in [$];
   logic [31:0] vox_ok [$];
+  logic [31:0] vox_alt [$];
 
   // SOURCE STATE
   int          lane_q [4][$];
@@ -389,6 +398,9 @@ module tsdf_tb;
     frm_sent.push_back(0);
     frm_depth_start.push_back(-1);
     frm_depth_beats.push_back(0);
+    frm_depth_offer.push_back(-1);
+    frm_cfg_alt.push_back(cfg);
+    frm_has_alt.push_back(1'b0);
     for (int n = 0; n < frame_width(cfg) * frame_height(cfg); n++)
       depth_pixel.push_back(16'd0);
     return frm_cfg.size() - 1;
@@ -476,9 +488,9 @@ module tsdf_tb;
     return (v_hi - v_lo >= window_rows(cfg)) || (v_hi < v_lo) || (v_hi >= frame_height(cfg));
   endfunction
 
-  // Expected voxels of a block under cfg and the depth of its own frame,
+  // Expected voxels of a block under cfg and the depth of depth_frame,
   // when the block is not error-flagged.
-  function automatic logic [511:0][31:0] integrate(int id, cfg_t cfg);
+  function automatic logic [511:0][31:0] integrate_depth(int id, cfg_t cfg, int depth_frame);
     logic [511:0][31:0] voxels;
     longint             v_lo;
     longint             v_hi;
@@ -492,7 +504,7 @@ module tsdf_tb;
     int                 height;
     int                 frame;
     logic [31:0]        voxel;
-    frame = blk_frame[id];
+    frame = depth_frame;
     header = blk_header[id];
     geom = block_geom(cfg, header);
     width = frame_width(cfg);
@@ -511,11 +523,20 @@ module tsdf_tb;
     return voxels;
   endfunction
 
+  function automatic logic [511:0][31:0] integrate(int id, cfg_t cfg);
+    return integrate_depth(id, cfg, blk_frame[id]);
+  endfunction
+
   function automatic void compute_block(int id);
     logic [511:0][31:0] voxels;
     voxels = integrate(id, frm_cfg[blk_frame[id]]);
     for (int n = 0; n < 512; n++)
       vox_ok[id * 512 + n] = voxels[n];
+    if (frm_has_alt[blk_frame[id]]) begin
+      voxels = integrate(id, frm_cfg_alt[blk_frame[id]]);
+      for (int n = 0; n < 512; n++)
+        vox_alt[id * 512 + n] = voxels[n];
+    end
   endfunction
 
   // Expected voxels are computed at the capture of the header, once the
@@ -533,6 +554,7 @@ module tsdf_tb;
     blk_frame.push_back(frame);
     blk_err.push_back(ERR_EITHER);
     blk_seen_err.push_back(-1);
+    blk_flag_out.push_back(-1);
     blk_pause.push_back(pause);
     blk_in_done.push_back(-1);
     blk_out_first.push_back(-1);
@@ -543,10 +565,14 @@ module tsdf_tb;
     blk_bad.push_back(0);
     blk_sum_out.push_back(32'd0);
     blk_sum_own.push_back(32'd0);
+    blk_bad_alt.push_back(0);
+    blk_set.push_back(-1);
+    blk_diff.push_back("");
     voxels = block_voxels(header, init, w_max, {rand32(RNG_VOXEL), rand32(RNG_VOXEL)});
     for (int n = 0; n < 512; n++) begin
       vox_in.push_back(voxels[n]);
       vox_ok.push_back(32'd0);
+      vox_alt.push_back(32'd0);
     end
     frm_blocks[frame] = frm_blocks[frame] + 1;
     lane_q[lane].push_back(id);
@@ -903,8 +929,12 @@ module tsdf_tb;
     int          err;
     logic [31:0] got;
     logic [31:0] want;
+    logic [31:0] want_alt;
     logic [31:0] sum;
     bit          bad;
+    bit          bad_alt;
+    bit          alt;
+    string       what;
     bit          waiting;
     bit          quiet;
     logic [127:0] junk;
@@ -998,6 +1028,7 @@ module tsdf_tb;
         beat = out_beat[lane];
         if (beat == 0) begin
           blk_out_first[id] = cycle;
+          blk_flag_out[id] = int'(bo_user[36]);
           if (blk_err[id] == ERR_EITHER)
             blk_seen_err[id] = int'(bo_user[36]);
           else
@@ -1014,26 +1045,46 @@ module tsdf_tb;
         if (bo_last !== (beat == 63))
           fail_detail(S_OUT_BLOCK, $sformatf("block %0d lane %0d beat %0d: bo_last %b", id, lane, beat, bo_last));
         bad = 1'b0;
+        bad_alt = 1'b0;
+        alt = frm_has_alt[blk_frame[id]];
         sum = blk_sum_out[id];
         for (int x = 0; x < 8; x++) begin
           got = bo_data[32 * x +: 32];
           want = err[0] ? vox_in[id * 512 + beat * 8 + x] : vox_ok[id * 512 + beat * 8 + x];
+          want_alt = err[0] ? vox_in[id * 512 + beat * 8 + x] : vox_alt[id * 512 + beat * 8 + x];
           sum = sum + got * 32'(beat * 8 + x + 1);
           blk_sum_own[id] = blk_sum_own[id] + want * 32'(beat * 8 + x + 1);
           if (got !== want && !bad) begin
             bad = 1'b1;
             blk_bad[id] = blk_bad[id] + 1;
-            fail_detail(err[0] ? S_ERR_VOXEL : S_ARITH,
-                        $sformatf("block %0d (%0d,%0d,%0d) lane %0d voxel x%0d y%0d z%0d: got %h, expected %h, was %h",
-                           id, $signed(blk_header[id][11:0]), $signed(blk_header[id][23:12]),
-                           $signed(blk_header[id][35:24]), lane, x, beat % 8, beat / 8, got, want,
-                           vox_in[id * 512 + beat * 8 + x]));
+            what = $sformatf("block %0d (%0d,%0d,%0d) lane %0d voxel x%0d y%0d z%0d: got %h, expected %h, was %h",
+                             id, $signed(blk_header[id][11:0]), $signed(blk_header[id][23:12]),
+                             $signed(blk_header[id][35:24]), lane, x, beat % 8, beat / 8, got, want,
+                             vox_in[id * 512 + beat * 8 + x]);
+            if (!alt)
+              fail_detail(err[0] ? S_ERR_VOXEL : S_ARITH, what);
+            else if (blk_diff[id] == "")
+              blk_diff[id] = what;
+          end
+          if (alt && got !== want_alt && !bad_alt) begin
+            bad_alt = 1'b1;
+            blk_bad_alt[id] = blk_bad_alt[id] + 1;
           end
         end
         blk_sum_out[id] = sum;
         if (beat == 63) begin
           blk_out_done[id] = cycle;
           blk_out_depth[id] = frm_depth_beats[blk_frame[id]];
+          // a block of a frame with a second set matches one set or the other, as a whole
+          if (blk_bad[id] == 0) begin
+            blk_set[id] = 0;
+          end else if (alt && blk_bad_alt[id] == 0) begin
+            blk_set[id] = 1;
+            blk_bad[id] = 0;
+          end else if (alt) begin
+            fail_detail(S_ONE_SET, $sformatf("%0d beats off the frame's set, %0d off the second set; first: %s",
+                                             blk_bad[id], blk_bad_alt[id], blk_diff[id]));
+          end
           if (blk_bad[id] != 0) begin
             bad_blocks = bad_blocks + 1;
             if (bad_blocks <= 40)
@@ -1096,6 +1147,8 @@ module tsdf_tb;
       end
       if (!waiting) begin
         if (dq_data.size() > 0 && dq_gap[0] == 0 && !chance(RNG_DEPTH, di_gap_pct)) begin
+          if (dq_sof[0] && dq_frame[0] >= 0 && frm_depth_offer[dq_frame[0]] < 0)
+            frm_depth_offer[dq_frame[0]] = cycle + 1;
           di_valid <= 1'b1;
           di_data <= dq_data[0];
           di_sof <= dq_sof[0];
