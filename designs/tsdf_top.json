@@ -85,7 +85,8 @@
       "+test=crossing",
       "+test=axi",
       "+test=range",
-      "+test=commits"
+      "+test=commits",
+      "+test=pairing"
     ],
     "timescale": "1ps/1ps"
   },

@@ -184,6 +184,7 @@ module tsdf_tb;
   localparam string S_W1C        = "Concurrent accesses: ERROR.WINDOW W1C acts in exactly one clk cycle, an error in that cycle or later leaves it set";
   localparam string S_GOAL       = "throughput goal of the workload, 875 per mille";
   localparam string S_BENCH      = "bench setup";
+  localparam string S_PAIRING    = "Block input stream: one depth frame for every block frame, in the same order, also for a frame whose every block is error-flagged";
   localparam string S_ONE_SET    = "Configuration and frames: a frame never sees a mixed configuration";
 
   // Every failure names the run, the cycle and the rule of the specification
@@ -3362,6 +3363,191 @@ module tsdf_tb;
     check_counters("commits");
   endtask
 
+  // TEST: ONE DEPTH FRAME FOR EVERY BLOCK FRAME
+  // A frame of blocks from one band of grid rows, on random lanes, with a
+  // depth plane of its own. Flagged frames stretch every header to
+  // v_hi = v_lo + 100, which no window holds.
+  function automatic int plane_frame(cfg_t cfg, bit commit, int depth_mm, int noise_mm, int by_lo, int by_hi,
+                                     int count, bit flagged);
+    int frame;
+    int first;
+    frame = new_frame(cfg, commit);
+    fill_depth(frame, depth_mm, 0, noise_mm, 0);
+    first = blk_header.size();
+    if (grid_blocks(frame, -3, 3, by_lo, by_hi, 0, 0, count, -1, INIT_RANDOM) != count)
+      fail(S_BENCH, $sformatf("pairing: frame %0d has fewer than %0d blocks", frame, count));
+    if (flagged)
+      for (int id = first; id < blk_header.size(); id++)
+        set_rows(id, header_v_lo(blk_header[id]), header_v_lo(blk_header[id]) + 100);
+    return frame;
+  endfunction
+
+  // Depth frame, from four frames back to one ahead, whose integration gives
+  // the checksum of the block's output, or -1.
+  function automatic int depth_used(int id);
+    logic [511:0][31:0] voxels;
+    logic [31:0]        sum;
+    int                 frame;
+    frame = blk_frame[id];
+    for (int f = frame + 1; f >= frame - 4; f--) begin
+      if (f >= 0 && f < frm_cfg.size() && frm_cfg[f][CFG_FRAME] == frm_cfg[frame][CFG_FRAME]) begin
+        voxels = integrate_depth(id, frm_cfg[frame], f);
+        sum = 32'd0;
+        for (int n = 0; n < 512; n++)
+          sum = sum + voxels[n] * 32'(n + 1);
+        if (sum == blk_sum_out[id])
+          return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Blocks of a frame that must tell its depth frame from the one before.
+  function automatic void check_scene_depth(int frame);
+    logic [511:0][31:0] own;
+    logic [511:0][31:0] other;
+    foreach (blk_frame[id]) begin
+      if (blk_frame[id] == frame) begin
+        own = integrate_depth(id, frm_cfg[frame], frame);
+        other = integrate_depth(id, frm_cfg[frame], frame - 1);
+        if (own == other)
+          fail(S_BENCH, $sformatf("pairing: block %0d of frame %0d comes out alike under depth frame %0d", id, frame,
+                                  frame - 1));
+      end
+    end
+  endfunction
+
+  // One summary line for a frame integrated against another depth frame.
+  function automatic void check_pairing(int frame);
+    int count;
+    int off;
+    int used;
+    int other;
+    count = 0;
+    off = 0;
+    other = -1;
+    foreach (blk_frame[id]) begin
+      if (blk_frame[id] == frame) begin
+        count = count + 1;
+        if (blk_out_done[id] < 0 || blk_bad[id] != 0 || blk_flag_out[id] != 0) begin
+          off = off + 1;
+          used = depth_used(id);
+          if (used != frame)
+            other = used;
+        end
+      end
+    end
+    if (off != 0)
+      fail(S_PAIRING, $sformatf("frame %0d: %0d of %0d blocks not integrated against depth frame %0d%s", frame, off,
+                                count, frame, (other >= 0) ? $sformatf(", but against depth frame %0d", other) : ""));
+  endfunction
+
+  task automatic test_pairing();
+    cfg_t cfg;
+    int   first;
+    int   lead;
+    int   f0;
+    int   f1;
+    int   f2;
+    int   a;
+    int   b1;
+    int   b2;
+    int   c;
+    int   e1;
+    int   e2;
+    int   e3;
+    int   g;
+    int   h;
+    int   e1_header;
+
+    // A normal frame with its depth on time, a flagged frame, then two
+    // normal frames. The depth of the last three comes 200 cycles after the
+    // frame start that follows the flagged frame.
+    note("pairing: flagged 512 x 200 frame, its depth frame after the next frame start");
+    full_rate();
+    both_reset(32);
+    cfg = make_cfg(512, 200, 1'b0, 4.0, 900.0, 500.0, 30.0, 8, 200, 0.0, 0.0, 0.0, 0.0, 0.0);
+    lead = plane_frame(cfg, 1'b1, 910, 0, -1, -1, 6, 1'b0);
+    queue_depth(lead, 0, 0, 0);
+    f0 = plane_frame(cfg, 1'b0, 928, 0, -1, -1, 6, 1'b1);
+    f1 = plane_frame(cfg, 1'b0, 1200, 0, -1, -1, 6, 1'b0);
+    f2 = plane_frame(cfg, 1'b0, 915, 0, -1, 0, 6, 1'b0);
+    check_scene_depth(f1);
+    check_scene_depth(f2);
+    fork
+      run_scene(60000, "pairing, late depth");
+      begin
+        wait (frm_sent[f1] > 0);
+        wait_clk(200);
+        queue_depth(f0, 0, 0, 0);
+        queue_depth(f1, 0, 0, 0);
+        queue_depth(f2, 0, 0, 0);
+      end
+    join
+    check_pairing(lead);
+    check_pairing(f1);
+    check_pairing(f2);
+    check_counters("pairing, late depth");
+
+    // Runs of two and three flagged frames. The first run's depth comes
+    // after the next frame start; in the second, the first flagged frame's
+    // depth comes before its blocks and the others' after the next frame start.
+    note("pairing: two and three flagged frames in a row, depth late and early");
+    random_rate(5, 0, 90);
+    both_reset(32);
+    cfg = plain_cfg(64, 48, 1'b0);
+    a = plane_frame(cfg, 1'b1, 512, 2, -12, 12, 4, 1'b0);
+    b1 = plane_frame(cfg, 1'b0, 524, 2, -12, 12, 3, 1'b1);
+    b2 = plane_frame(cfg, 1'b0, 506, 2, -12, 12, 3, 1'b1);
+    c = plane_frame(cfg, 1'b0, 518, 2, -12, 12, 4, 1'b0);
+    first = blk_header.size();
+    e1 = plane_frame(cfg, 1'b0, 530, 2, -12, 12, 3, 1'b1);
+    blk_pause[first] = 2000;
+    e2 = plane_frame(cfg, 1'b0, 500, 2, -12, 12, 2, 1'b1);
+    e3 = plane_frame(cfg, 1'b0, 526, 2, -12, 12, 3, 1'b1);
+    g = plane_frame(cfg, 1'b0, 509, 2, -12, 12, 4, 1'b0);
+    h = plane_frame(cfg, 1'b0, 521, 2, -12, 12, 4, 1'b0);
+    check_scene_depth(c);
+    check_scene_depth(g);
+    check_scene_depth(h);
+    queue_depth(a, 0, 0, 0);
+    e1_header = -1;
+    fork
+      run_scene(40000, "pairing, flagged runs");
+      begin
+        wait (frm_sent[c] > 0);
+        wait_clk(200);
+        queue_depth(b1, 0, 0, 0);
+        queue_depth(b2, 0, 0, 0);
+        queue_depth(c, 0, 0, 0);
+        queue_depth(e1, 0, 0, 0);
+        wait (frm_sent[e1] > 0);
+        e1_header = cycle;
+        wait (frm_sent[g] > 0);
+        wait_clk(200);
+        queue_depth(e2, 0, 0, 0);
+        queue_depth(e3, 0, 0, 0);
+        queue_depth(g, 0, 0, 0);
+        queue_depth(h, 0, 0, 0);
+      end
+    join
+    note($sformatf("pairing: depth frame %0d offered at %0d, its first header at %0d", e1, frm_depth_offer[e1],
+                   e1_header));
+    // The early offer relies on the depth frames ahead of it going in at
+    // stream rate, which a design that pairs them wrongly may not do.
+    if (frm_depth_offer[e1] < 0 || frm_depth_offer[e1] >= e1_header) begin
+      if (failures == 0)
+        fail(S_BENCH, "pairing: the early depth frame was not offered before its frame's first header");
+      else
+        note("pairing: the early depth frame was not offered before its frame's first header");
+    end
+    check_pairing(a);
+    check_pairing(c);
+    check_pairing(g);
+    check_pairing(h);
+    check_counters("pairing, flagged runs");
+  endtask
+
   // RUN
   task automatic finish_run();
     int ambiguous;
@@ -3418,6 +3604,7 @@ module tsdf_tb;
       "axi":      test_axi();
       "range":    test_range();
       "commits":  test_commits();
+      "pairing":  test_pairing();
       default:    fail(S_BENCH, {"unknown test ", test_name});
     endcase
     wait_clk(20);
