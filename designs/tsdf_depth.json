@@ -82,7 +82,8 @@
       "+test=axi",
       "+test=range",
       "+test=commits",
-      "+test=pairing"
+      "+test=pairing",
+      "+test=commit_reset"
     ],
     "timescale": "1ps/1ps"
   },

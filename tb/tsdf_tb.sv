@@ -186,6 +186,7 @@ module tsdf_tb;
   localparam string S_BENCH      = "bench setup";
   localparam string S_PAIRING    = "Block input stream: one depth frame for every block frame, in the same order, also for a frame whose every block is error-flagged";
   localparam string S_ONE_SET    = "Configuration and frames: a frame never sees a mixed configuration";
+  localparam string S_ARST_COMMIT = "Resets: aresetn alone keeps the active configuration, so a frame runs on the old set or on the committed one";
 
   // Every failure names the run, the cycle and the rule of the specification
   // it checks; rule is a short quote, prefixed by its section.
@@ -3548,6 +3549,226 @@ module tsdf_tb;
     check_counters("pairing, flagged runs");
   endtask
 
+  // TEST: ACLK RESET ACROSS A COMMIT DECISION
+  // One frame-start block on lane 0, rows 27 to 36, with its own depth
+  // frame, expected on cfg or on other.
+  function automatic int single_frame(cfg_t cfg, cfg_t other, bit either);
+    int frame;
+    int id;
+    int v_lo;
+    int v_hi;
+    frame = new_frame(cfg, 1'b0);
+    frm_cfg_alt[frame] = other;
+    frm_has_alt[frame] = either;
+    fill_depth(frame, 500, 2, 2, 3);
+    if (block_rows(cfg, 0, 0, 0, v_lo, v_hi) == 0)
+      fail(S_BENCH, "commit reset: the block lies outside the frame");
+    id = add_block(frame, make_header(0, 0, 0, v_lo, v_hi, 1'b1), 0, INIT_RANDOM, 0);
+    if (either && voxels_moved(id, other) == 0)
+      fail(S_BENCH, $sformatf("commit reset: block %0d comes out alike under both sets", id));
+    queue_depth(frame, 0, 0, 0);
+    return id;
+  endfunction
+
+  function automatic int set_index(cfg_t cfg, cfg_t sets [3]);
+    for (int n = 0; n < 3; n++)
+      if (cfg == sets[n])
+        return n;
+    return -1;
+  endfunction
+
+  // Set a sweep block ran on; its frame's own set while it is not out.
+  function automatic int set_used(int id, cfg_t sets [3]);
+    if (blk_set[id] == 1)
+      return set_index(frm_cfg_alt[blk_frame[id]], sets);
+    return set_index(frm_cfg[blk_frame[id]], sets);
+  endfunction
+
+  // The second set of a frame is the one its predecessor ran on, known
+  // only once that block is out; the expected voxels follow it.
+  function automatic void set_old(int id, cfg_t cfg);
+    frm_cfg_alt[blk_frame[id]] = cfg;
+    compute_block(id);
+    if (voxels_moved(id, cfg) == 0)
+      fail(S_BENCH, $sformatf("commit reset: block %0d comes out alike under both sets", id));
+  endfunction
+
+  task automatic test_commit_reset();
+    localparam int SWEEP_STEPS = 95;
+    localparam int SWEEP_AFTER = 14;     // steps after FRAME_HOLD is read clear in the unreset frame
+    localparam int AT_ONCE_STEPS = 40;
+    cfg_t        sets [3];
+    cfg_t        next;
+    int          first;
+    int          prev;
+    int          id;
+    int          old;
+    int          start;
+    int          hold_clear;
+    bit          held;
+    int          sweep_first;
+    int          resp;
+    int          on_old;
+    int          on_new;
+    int          inactive;
+    bit          ready_seen;
+    string       pattern;
+    logic [31:0] status;
+    full_rate();
+    both_reset(32);
+    axi_fast = 1'b1;
+
+    // three sets that differ in TRUNC, TRUNC_RCP and WEIGHT only
+    sets[0] = make_cfg(64, 64, 1'b0, 4.0, 500.0, 160.0, 20.0, 8, 200, 0.05, -0.04, 0.03, 3.0, -14.0);
+    sets[1] = sets[0];
+    sets[1][CFG_TRUNC] = q16(7.5);
+    sets[1][CFG_TRCP] = 32'((64'sh8000_0000_0000) / unsigned32(sets[1][CFG_TRUNC]));
+    sets[1][CFG_WEIGHT] = {16'd7, 16'd3};
+    sets[2] = sets[0];
+    sets[2][CFG_TRUNC] = q16(45.0);
+    sets[2][CFG_TRCP] = 32'((64'sh8000_0000_0000) / unsigned32(sets[2][CFG_TRUNC]));
+    sets[2][CFG_WEIGHT] = {16'd1000, 16'd20};
+
+    // set A applied at once, and a first frame on it
+    write_shadow(sets[0]);
+    commit();
+    wait_commit_applied(400);
+    first = single_frame(sets[0], sets[0], 1'b0);
+    frames_released = frm_cfg.size();
+
+    // Each frame, a new set and a commit are written once the block ahead
+    // has gone in, and its own block is held until that one has written
+    // back. A frame on set B without a reset gives the cycle at which
+    // FRAME_HOLD reads clear, counted from the last input beat of the
+    // block ahead.
+    wait (blk_in_done[first] >= 0);
+    start = blk_in_done[first];
+    prev = single_frame(sets[1], sets[0], 1'b0);
+    write_shadow(sets[1]);
+    commit();
+    commit_outstanding = 1'b0;
+    frames_released = frm_cfg.size();
+    wait (frm_sent[blk_frame[prev]] > 0);
+    held = 1'b0;
+    hold_clear = -1;
+    for (int n = 0; n < 400 && hold_clear < 0; n++) begin
+      reg_read(REG_STATUS, status);
+      if (status[2])
+        held = 1'b1;
+      else if (held)
+        hold_clear = clk_cycles(0, ar_edge) - start;
+    end
+    if (hold_clear < 0)
+      fail(S_BENCH, "commit reset: FRAME_HOLD never read set and then clear for the frame on set B");
+
+    // FRAME_HOLD clears after the snapshot, the broadcast, the restart and
+    // the mirror delay, and aresetn takes a few aclk cycles to clear CTRL,
+    // so the sweep runs from 80 cycles before that read to 14 after it,
+    // one clk cycle a frame.
+    sweep_first = hold_clear + SWEEP_AFTER - SWEEP_STEPS + 1;
+    note($sformatf("commit reset: FRAME_HOLD clear %0d cycles after the block ahead went in, aresetn from %0d to %0d",
+                   hold_clear, sweep_first, sweep_first + SWEEP_STEPS - 1));
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      wait (blk_in_done[prev] >= 0);
+      start = blk_in_done[prev];
+
+      // The block ahead runs on its own set or on the one before it, and
+      // the new set is the third, so every frame has a decision to show.
+      wait (blk_out_done[prev - 1] >= 0);
+      old = set_used(prev - 1, sets);
+      if (frm_has_alt[blk_frame[prev]])
+        set_old(prev, sets[old]);
+      next = sets[3 - old - set_index(frm_cfg[blk_frame[prev]], sets)];
+      id = single_frame(next, frm_cfg[blk_frame[prev]], 1'b1);
+      write_shadow(next);
+      commit();
+      commit_outstanding = 1'b0;
+      frames_released = frm_cfg.size();
+      if (cycle >= start + sweep_first + step)
+        fail(S_BENCH, $sformatf("commit reset: step %0d, the writes ended %0d cycles after the block ahead went in",
+                                step, cycle - start));
+      while (cycle < start + sweep_first + step)
+        @(negedge clk);
+      aclk_reset(16);
+      prev = id;
+    end
+    wait (blk_out_done[prev - 1] >= 0 || hung);
+    set_old(prev, sets[set_used(prev - 1, sets)]);
+    wait_drain(20000, "commit reset");
+
+    // results per frame
+    on_old = 0;
+    on_new = 0;
+    pattern = "";
+    for (int n = 0; n < SWEEP_STEPS; n++) begin
+      id = prev - SWEEP_STEPS + 1 + n;
+      if (blk_flag_out[id] != 0 || blk_set[id] < 0) begin
+        pattern = {pattern, "x"};
+        fail(S_ARST_COMMIT, $sformatf("commit reset: aresetn %0d cycles after the block ahead went in, block %0d err %0d, on neither set",
+                                      sweep_first + n, id, blk_flag_out[id]));
+      end else if (blk_set[id] == 0) begin
+        pattern = {pattern, "n"};
+        on_new = on_new + 1;
+      end else begin
+        pattern = {pattern, "o"};
+        on_old = on_old + 1;
+      end
+    end
+    note($sformatf("commit reset: %0d frames on the committed set (n), %0d on the old one (o): %s", on_new, on_old,
+                   pattern));
+    check_counters("commit reset");
+
+    // A commit applied at once after a clk reset, against aresetn at each
+    // cycle from the rise of awvalid of the commit write on. The pin reset
+    // takes a few aclk cycles to reach the slave, and the commit crosses
+    // and is applied within a few tens of cycles, so 40 offsets cover it.
+    note("commit reset: aresetn across a commit applied at once");
+    inactive = 0;
+    for (int offset = 0; offset < AT_ONCE_STEPS; offset++) begin
+      clk_reset(32);
+      wait_clk(24);
+      next = sets[offset % 3];
+      write_shadow(next);
+      fork
+        axi_write(REG_CTRL, 32'h1, 4'hF, resp);
+        begin
+          wait (s_axi_awvalid === 1'b1);
+          wait_clk(offset);
+          aclk_reset(16);
+        end
+      join
+      commit_outstanding = 1'b0;
+      wait_clk(60);
+      reg_read(REG_STATUS, status);
+      id = single_frame(next, next, 1'b0);
+      frames_released = frm_cfg.size();
+      if (status[0] !== 1'b1) begin
+        inactive = inactive + 1;
+        start = src_beats;
+        ready_seen = 1'b0;
+        for (int n = 0; n < 200; n++) begin
+          @(negedge clk);
+          if (bi_ready !== 4'd0 || di_ready !== 1'b0)
+            ready_seen = 1'b1;
+        end
+        if (ready_seen || src_beats != start)
+          fail(S_NOT_ACTIVE, $sformatf("commit reset: offset %0d, ACTIVE_VALID 0 after aresetn but bi_ready or di_ready high",
+                                       offset));
+        write_shadow(next);
+        commit();
+        commit_outstanding = 1'b0;
+      end
+      wait_drain(4000, "commit reset, at once");
+      if (blk_flag_out[id] != 0 || blk_bad[id] != 0)
+        fail(S_ARST_COMMIT, $sformatf("commit reset: aresetn %0d cycles into a commit applied at once, ACTIVE_VALID %0d, block %0d err %0d with %0d beats off the committed set",
+                                      offset, status[0], id, blk_flag_out[id], blk_bad[id]));
+    end
+    note($sformatf("commit reset: %0d of %0d commits applied at once were cleared by aresetn", inactive,
+                   AT_ONCE_STEPS));
+    axi_fast = 1'b0;
+    check_counters("commit reset, at once");
+  endtask
+
   // RUN
   task automatic finish_run();
     int ambiguous;
@@ -3605,6 +3826,7 @@ module tsdf_tb;
       "range":    test_range();
       "commits":  test_commits();
       "pairing":  test_pairing();
+      "commit_reset": test_commit_reset();
       default:    fail(S_BENCH, {"unknown test ", test_name});
     endcase
     wait_clk(20);
