@@ -74,16 +74,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=frames",
-      "+test=window",
-      "+test=discard",
-      "+test=restart",
+      "+test=window,discard",
       "+test=resets",
       "+test=crossing",
       "+test=axi",
       "+test=range",
       "+test=commits",
-      "+test=pairing",
-      "+test=commit_reset"
+      "+test=restart,pairing,commit_reset +max_cycles=300000"
     ],
     "timescale": "1ps/1ps"
   },

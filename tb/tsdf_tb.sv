@@ -3789,7 +3789,27 @@ module tsdf_tb;
     end
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "random":   test_random();
+      "frames":   test_frames();
+      "window":   test_window();
+      "discard":  test_discard();
+      "restart":  test_restart();
+      "resets":   test_resets();
+      "crossing": test_crossing();
+      "axi":      test_axi();
+      "range":    test_range();
+      "commits":  test_commits();
+      "pairing":  test_pairing();
+      "commit_reset": test_commit_reset();
+      default:    fail(S_BENCH, {"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
+    int first_char;
     test_name = "workload";
     seed = 1;
     max_cycles = 150000;
@@ -3813,22 +3833,14 @@ module tsdf_tb;
     tp_first = -1;
     tp_last = -1;
     $display("test %s seed %0d period %0d units a half cycle", test_name, seed, half_ps);
-    case (test_name)
-      "workload": test_workload();
-      "random":   test_random();
-      "frames":   test_frames();
-      "window":   test_window();
-      "discard":  test_discard();
-      "restart":  test_restart();
-      "resets":   test_resets();
-      "crossing": test_crossing();
-      "axi":      test_axi();
-      "range":    test_range();
-      "commits":  test_commits();
-      "pairing":  test_pairing();
-      "commit_reset": test_commit_reset();
-      default:    fail(S_BENCH, {"unknown test ", test_name});
-    endcase
+    // A run can name several tests, separated by commas, which go in turn.
+    first_char = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == ",") begin
+        run_test(test_name.substr(first_char, n - 1));
+        first_char = n + 1;
+      end
+    end
     wait_clk(20);
     if (blocks_pending() != 0)
       fail(S_OUT_BLOCK, $sformatf("%0d blocks outstanding at the end", blocks_pending()));
