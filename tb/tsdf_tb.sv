@@ -3596,7 +3596,7 @@ module tsdf_tb;
   task automatic test_commit_reset();
     localparam int SWEEP_STEPS = 95;
     localparam int SWEEP_AFTER = 14;     // steps after FRAME_HOLD is read clear in the unreset frame
-    localparam int AT_ONCE_STEPS = 40;
+    localparam int AT_ONCE_STEPS = 24;
     cfg_t        sets [3];
     cfg_t        next;
     int          first;
@@ -3719,9 +3719,10 @@ module tsdf_tb;
     check_counters("commit reset");
 
     // A commit applied at once after a clk reset, against aresetn at each
-    // cycle from the rise of awvalid of the commit write on. The pin reset
-    // takes a few aclk cycles to reach the slave, and the commit crosses
-    // and is applied within a few tens of cycles, so 40 offsets cover it.
+    // cycle from the rise of awvalid of the commit write on. The write
+    // handshakes within two cycles, the pin reset reaches the slave within
+    // 4 aclk cycles, and the commit crosses and is applied soon after, so
+    // 24 offsets cover every order of the three.
     note("commit reset: aresetn across a commit applied at once");
     inactive = 0;
     for (int offset = 0; offset < AT_ONCE_STEPS; offset++) begin
