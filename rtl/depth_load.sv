@@ -91,8 +91,9 @@ module depth_load
   // frame start in order. A frame start that meets a later restart already
   // counted belongs to a block frame that has ended, and its whole depth
   // frame is discarded.
-  // A restart waits at the dispatcher until the previous frame start has left the top, so at most DL_CREDITS + 1 are unmatched.
-  localparam int PENDING_W = $clog2(DL_CREDITS + 2);
+  // At most DEPTH_LAG restarts wait at the top, one more can be on its way
+  // there and DL_CREDITS frame starts on the link, so the count stays small.
+  localparam int PENDING_W = $clog2(DEPTH_LAG + DL_CREDITS + 2);
 
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] head;

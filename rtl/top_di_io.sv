@@ -13,7 +13,7 @@ module top_di_io
   output logic               di_ready,
   input  logic               di_sof,
   input  logic [DBEAT_W-1:0] di_data,
-  output logic               sof_toggle,      // flips on every frame start sent
+  output logic [LAG_W-1:0]   sofs_sent,       // frame starts sent, modulo 2^LAG_W
 
   output logic               dl_valid,
   output logic               dl_sof,
@@ -24,7 +24,6 @@ module top_di_io
   localparam int PTR_W    = $clog2(ENTRIES);
   localparam int COUNT_W  = $clog2(ENTRIES + 2);
   localparam int CREDIT_W = $clog2(DL_CREDITS + 1);
-  localparam int AHEAD_W  = 2;
 
   // CAPTURE FROM THE HUB
   // The restart is seen here a few cycles after the depth partition saw it.
@@ -78,11 +77,10 @@ module top_di_io
   // A di_sof beat waits at the head until it has a window restart of its own,
   // counted in restarts_ahead, and is then always sent. The loader decides
   // whether that frame is loaded or discarded. Other beats go to the loader
-  // while in a frame and are dropped otherwise. The dispatcher holds every
-  // restart until the previous frame start has been sent, so the count never
-  // passes 1.
+  // while in a frame and are dropped otherwise. The dispatcher holds a frame
+  // start while DEPTH_LAG restarts wait here, so the count never passes it.
   logic                in_frame;
-  logic [AHEAD_W-1:0]  restarts_ahead;
+  logic [LAG_W-1:0]    restarts_ahead;
   logic [CREDIT_W-1:0] credits;
   logic                credit_seen;
   logic                has_credit;
@@ -114,7 +112,7 @@ module top_di_io
       count          <= '0;
       in_frame       <= 1'b0;
       restarts_ahead <= '0;
-      sof_toggle     <= 1'b0;
+      sofs_sent      <= '0;
       credits        <= CREDIT_W'(DL_CREDITS);
       credit_seen    <= 1'b0;
       di_ready       <= 1'b0;
@@ -132,8 +130,8 @@ module top_di_io
       end else if (restart_seen) begin
         in_frame <= 1'b0;
       end
-      restarts_ahead <= restarts_ahead + AHEAD_W'(restart_seen) - AHEAD_W'(start);
-      sof_toggle     <= sof_toggle ^ start;
+      restarts_ahead <= restarts_ahead + LAG_W'(restart_seen) - LAG_W'(start);
+      sofs_sent      <= sofs_sent + LAG_W'(start);
       credit_seen    <= dl_credit;
       credits        <= credits + CREDIT_W'(credit_seen) - CREDIT_W'(send);
       di_ready       <= enable_seen && claimed < COUNT_W'(ENTRIES);

@@ -32,7 +32,7 @@ module top_dispatch
   output logic [ROW_W-1:0]                  win_release,
   output logic                              win_restart,
   output logic                              restart_east,  // transport copy for u_di_io
-  input  logic                              sof_toggle,    // from u_di_io, flips on every frame start sent
+  input  logic [LAG_W-1:0]                  sofs_sent,     // from u_di_io, frame starts sent
   input  logic [ROW_W:0]                    win_rows,
 
   input  logic                              block_out,
@@ -395,15 +395,17 @@ module top_dispatch
   // Every frame start, the first after a clk reset included, drains the
   // engine, applies a pending commit, restarts the window and only then
   // captures its header.
-  // The drain also waits until the previous frame's depth frame has started
-  // at u_di_io, because a frame whose blocks are all error-flagged can end
-  // before it. Without the wait the next restart would arrive first and the
-  // next frame would load the old depth frame. The restart toggle flips on
-  // every restart and the frame-start toggle on every di_sof sent, so they
-  // differ exactly while that depth frame has not started.
-  logic drained;
-  logic restart_toggle;
-  logic sof_seen;
+  // A frame whose blocks are all error-flagged can end before its depth
+  // frame starts, so restarts can run ahead of the frame starts that u_di_io
+  // sends. The drain also waits while DEPTH_LAG of them are ahead, which
+  // bounds the counters at u_di_io and in the loader. The late copy of the
+  // sent count can only make the lag look larger.
+  logic             drained;
+  logic [LAG_W-1:0] restarts_sent;
+  logic [LAG_W-1:0] sofs_seen;
+  logic [LAG_W-1:0] depth_lag;
+
+  assign depth_lag = restarts_sent - sofs_seen;
 
   assign frame_req = state == FRAME_COMMIT;
 
@@ -412,14 +414,14 @@ module top_dispatch
       state       <= FRAME_IDLE;
       first_block <= 1'b1;
       drained        <= 1'b0;
-      restart_toggle <= 1'b0;
-      sof_seen       <= 1'b0;
+      restarts_sent  <= '0;
+      sofs_seen      <= '0;
       win_restart    <= 1'b0;
       frame_hold     <= 1'b0;
     end else begin
       drained        <= open_blocks == '0;
-      restart_toggle <= restart_toggle ^ (state == FRAME_RESTART);
-      sof_seen       <= sof_toggle;
+      restarts_sent  <= restarts_sent + LAG_W'(state == FRAME_RESTART);
+      sofs_seen      <= sofs_sent;
       win_restart    <= state == FRAME_RESTART;
       frame_hold     <= state != FRAME_IDLE;
       if (capture) begin
@@ -432,7 +434,7 @@ module top_dispatch
           end
         end
         FRAME_DRAIN: begin
-          if (drained && sof_seen == restart_toggle) begin
+          if (drained && depth_lag != LAG_W'(DEPTH_LAG)) begin
             state <= FRAME_COMMIT;
           end
         end

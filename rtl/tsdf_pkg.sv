@@ -30,6 +30,8 @@ package tsdf_pkg;
   localparam int LD_CREDITS = 8;
   localparam int DN_CREDITS = 16;
   localparam int DL_CREDITS = 8;
+  localparam int DEPTH_LAG  = 7;   // block frames that may start ahead of their depth frames
+  localparam int LAG_W      = 3;
   localparam int BANKS      = 16;
   localparam int BANK_AW    = 8;
 

@@ -201,7 +201,7 @@ module tsdf_top
   logic [ROW_W-1:0]                win_release;
   logic                            win_restart;
   logic                            restart_east;
-  logic                            sof_toggle;
+  logic [LAG_W-1:0]                sofs_sent;
   logic [ROW_W:0]                  win_rows;
   logic                            block_out;
   logic                            block_seen;
@@ -232,7 +232,7 @@ module tsdf_top
     .win_release  (win_release),
     .win_restart  (win_restart),
     .restart_east (restart_east),
-    .sof_toggle   (sof_toggle),
+    .sofs_sent    (sofs_sent),
     .win_rows     (win_rows),
     .block_out    (block_seen),
     .frame_hold   (frame_hold),
@@ -308,7 +308,7 @@ module tsdf_top
     .di_ready   (di_ready),
     .di_sof     (di_sof),
     .di_data    (di_data),
-    .sof_toggle (sof_toggle),
+    .sofs_sent  (sofs_sent),
     .dl_valid   (dl_valid),
     .dl_sof     (dl_sof),
     .dl_data    (dl_data),
