@@ -437,17 +437,18 @@ low while ``ACTIVE_VALID`` is 0.
 
 A frame-start block is held before the capture of its header, and no
 other header is taken, until every earlier block has written back its last
-voxel and the depth frame of the previous block frame has started. Then,
-in this order, the pending commit, if any, is applied and its
+voxel and fewer than seven earlier block frames still wait for their depth
+frames to start. Then, in this order, the pending commit, if any, is applied and its
 broadcast completes, the depth window restarts (every reservation is gone,
 ``release_row`` and ``rows_loaded`` are 0), and the held block is captured
 and checked against the new frame. A frame therefore never sees a mixed
 configuration, and the last voxels of a frame are updated with its own
 truncation and weights. The first frame-start block after a ``clk`` reset
 restarts the window in the same way. After a ``clk`` reset software must
-set ``CTRL.COMMIT`` again, since the active set is invalid. A source that
-leaves out the depth frame of a block frame therefore holds the next frame
-start, with ``FRAME_HOLD`` at 1, until that depth frame comes.
+set ``CTRL.COMMIT`` again, since the active set is invalid. Up to seven block
+frames can so start ahead of their depth frames. A source that leaves out
+the depth frame of a block frame therefore holds the frame start seven
+frames later, with ``FRAME_HOLD`` at 1, until that depth frame comes.
 
 Depth window interlock
 ----------------------

@@ -151,8 +151,8 @@ below its ``v_hi`` and its own span is under ``R``, and so it always
 completes.
 
 A frame-start block is held before its load, and no other header is
-taken, until every earlier block has written back its last voxel and the
-previous frame's depth frame has started at the top. Then the
+taken, until every earlier block has written back its last voxel and fewer
+than seven earlier frames wait for their depth frames at the top. Then the
 pending commit is applied, the window restarts and the held block goes
 ahead. Waiting for the write-back, and not only for the last depth
 response, keeps the last voxels of a frame on their own truncation and
@@ -162,8 +162,9 @@ beats until ``di_sof``. Depth frames pair with block frames in order. A
 frame whose blocks are all error-flagged can end before its depth frame
 starts, so the top and the loader each count the restarts not yet matched
 by a ``di_sof``, and the loader discards a whole depth frame whose block
-frame has already ended. The hold on the previous depth frame keeps those
-counts small (at most 1 at the top and 9 in the loader). The source must send a frame-start header after
+frame has already ended. The frame-start hold keeps at most seven block
+frames ahead of their depth frames, so the counts stay small (at most 7 at
+the top and 16 in the loader). The source must send a frame-start header after
 every header of the previous frame and before any other header of its own
 frame.
 
