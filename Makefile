@@ -14,7 +14,7 @@ include tools/scan.mk
 include tools/reset.mk
 include tools/flat.mk
 
-.PHONY: all place synth floorplan abstract early final signoff power-sources handoff check check-fails floorplan-record clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
+.PHONY: all place synth floorplan abstract early final crossing signoff power-sources handoff check check-fails floorplan-record clean stubs outline test-model lock bench slack ci picture $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place abstract early))
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -301,6 +301,15 @@ $(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/abstract.key
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# CLOCK CROSSINGS
+# The top's paths between clk and aclk on its final layout, at SS for setup and FF for
+# hold, for the skew between the two clock pins that the integration notes give.
+crossing: $(BUILD)/tsdf_top/final_report.done flow/crossing.tcl
+	$(foreach corner,SS FF,$(call SESSION,tsdf_top,$(BUILD)/tsdf_top/final.odb) SESSION_SPEF=$(BUILD)/tsdf_top/final.spef \
+	  SESSION_LIBS="$(call corner_libs,$(corner)) $(if $(filter FF,$(corner)),$(subst _slow.lib,_fast.lib,$(SESSION_LIBS_tsdf_top)),$(SESSION_LIBS_tsdf_top))" \
+	  CROSSING_FILE=$(BUILD)/tsdf_top/crossing_$(corner).rpt $(PNR) flow/crossing.tcl > $(BUILD)/tsdf_top/crossing_$(corner).log 2>&1 &&) true
+	cat $(BUILD)/tsdf_top/crossing_SS.rpt $(BUILD)/tsdf_top/crossing_FF.rpt
 
 # HAND-OFF VIEWS
 # For chip integration, each level's LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS
