@@ -84,7 +84,7 @@
       "+test=axi",
       "+test=range",
       "+test=commits",
-      "+test=restart,pairing,commit_reset +max_cycles=300000"
+      "+test=restart,pairing,commit_reset,lag,flagged_first +max_cycles=300000"
     ],
     "timescale": "1ps/1ps"
   },

@@ -187,6 +187,8 @@ module tsdf_tb;
   localparam string S_PAIRING    = "Block input stream: one depth frame for every block frame, in the same order, also for a frame whose every block is error-flagged";
   localparam string S_ONE_SET    = "Configuration and frames: a frame never sees a mixed configuration";
   localparam string S_ARST_COMMIT = "Resets: aresetn alone keeps the active configuration, so a frame runs on the old set or on the committed one";
+  localparam string S_LAG_FREE   = "Configuration and frames: up to seven block frames can start ahead of their depth frames";
+  localparam string S_LAG_HOLD   = "Configuration and frames: a frame start is held, with FRAME_HOLD at 1, while seven earlier block frames wait for their depth frames";
 
   // Every failure names the run, the cycle and the rule of the specification
   // it checks; rule is a short quote, prefixed by its section.
@@ -374,6 +376,7 @@ module tsdf_tb;
   int          aclk_high_cycles;
   bit          aclk_judge;
   int          last_progress;
+  bit          hold_watch;       // a test times a stall of its own, so the hang check stands aside
 
   // AXI STATE
   logic [31:0] shadow_img [20];
@@ -1169,7 +1172,7 @@ module tsdf_tb;
     bo_ready <= chance(RNG_SINK, bo_ready_pct);
 
     // hang detection
-    if (blocks_pending() == 0 || src_pause > 0 || dq_data.size() > 0 && dq_gap[0] > 0)
+    if (blocks_pending() == 0 || hold_watch || src_pause > 0 || dq_data.size() > 0 && dq_gap[0] > 0)
       last_progress = cycle;
     if (cycle - last_progress > STALL_LIMIT && !hung) begin
       hung = 1'b1;
@@ -3419,6 +3422,7 @@ module tsdf_tb;
   endfunction
 
   // One summary line for a frame integrated against another depth frame.
+  // Blocks flagged by their own rows read no depth and are left out.
   function automatic void check_pairing(int frame);
     int count;
     int off;
@@ -3428,7 +3432,7 @@ module tsdf_tb;
     off = 0;
     other = -1;
     foreach (blk_frame[id]) begin
-      if (blk_frame[id] == frame) begin
+      if (blk_frame[id] == frame && !header_rule2(frm_cfg[frame], blk_header[id])) begin
         count = count + 1;
         if (blk_out_done[id] < 0 || blk_bad[id] != 0 || blk_flag_out[id] != 0) begin
           off = off + 1;
@@ -3770,6 +3774,161 @@ module tsdf_tb;
     check_counters("commit reset, at once");
   endtask
 
+  // TEST: BLOCK FRAMES AHEAD OF THEIR DEPTH FRAMES
+  localparam int DEPTH_LAG = 7;       // block frames that may start ahead of their depth frames
+  localparam int HOLD_WATCH = 4000;   // cycles the held frame start is watched
+
+  function automatic int frame_blocks_out(int frame);
+    int count;
+    count = 0;
+    foreach (blk_frame[id])
+      if (blk_frame[id] == frame && blk_out_done[id] >= 0)
+        count = count + 1;
+    return count;
+  endfunction
+
+  task automatic test_lag();
+    cfg_t        cfg;
+    int          lead;
+    int          ahead [$];
+    int          last;
+    int          first;
+    int          held;
+    int          after;
+    int          start;
+    int          beats;
+    int          errors;
+    int          reads;
+    int          hold_reads;
+    logic [31:0] data;
+
+    // A normal frame with its depth, DEPTH_LAG flagged frames with no depth
+    // offered, then the held frame and a normal one.
+    note($sformatf("lag: %0d flagged 64 x 48 frames with no depth frame offered", DEPTH_LAG));
+    random_rate(5, 0, 90);
+    both_reset(32);
+    cfg = plain_cfg(64, 48, 1'b0);
+    lead = plane_frame(cfg, 1'b1, 512, 2, -12, 12, 4, 1'b0);
+    queue_depth(lead, 0, 0, 0);
+    for (int n = 0; n < DEPTH_LAG; n++)
+      ahead.push_back(plane_frame(cfg, 1'b0, 536 + 6 * n, 2, -12, 12, 3, 1'b1));
+    last = ahead[DEPTH_LAG - 1];
+
+    // The held frame opens with a flagged block, which is admitted at once
+    // and comes out without depth if its header is captured.
+    first = blk_header.size();
+    held = plane_frame(cfg, 1'b0, 509, 2, -12, 12, 4, 1'b0);
+    set_rows(first, header_v_lo(blk_header[first]), header_v_lo(blk_header[first]) + 100);
+    after = plane_frame(cfg, 1'b0, 523, 2, -12, 12, 4, 1'b0);
+    check_scene_depth(held);
+    check_scene_depth(after);
+
+    fork
+      run_scene(60000, "lag");
+      begin
+        hold_watch = 1'b1;
+
+        // last flagged frame, DEPTH_LAG - 1 frames ahead
+        start = cycle;
+        while (frame_blocks_out(last) < frm_blocks[last] && cycle - start < 20000)
+          @(negedge clk);
+        if (frame_blocks_out(last) < frm_blocks[last])
+          fail(S_LAG_FREE, $sformatf("lag: frame %0d, %0d frames ahead of their depth, has %0d of %0d blocks out",
+                                     last, DEPTH_LAG - 1, frame_blocks_out(last), frm_blocks[last]));
+
+        // held frame start
+        start = cycle;
+        while (frm_sent[held] == 0 && cycle - start < 3000)
+          @(negedge clk);
+        if (frm_sent[held] == 0)
+          fail(S_LAG_HOLD, $sformatf("lag: frame-start header of frame %0d not taken in %0d cycles", held,
+                                     cycle - start));
+        wait_clk(32);
+        beats = out_beats;
+        errors = err_blocks_model;
+        reads = 0;
+        hold_reads = 0;
+        start = cycle;
+        while (cycle - start < HOLD_WATCH) begin
+          reg_read(REG_STATUS, data);
+          reads = reads + 1;
+          if (data[2])
+            hold_reads = hold_reads + 1;
+          repeat (32) @(posedge aclk);
+        end
+        if (hold_reads != reads)
+          fail(S_LAG_HOLD, $sformatf("lag: STATUS.FRAME_HOLD read 1 in %0d of %0d reads over %0d cycles, %0d ahead",
+                                     hold_reads, reads, cycle - start, DEPTH_LAG));
+        if (out_beats != beats)
+          fail(S_LAG_HOLD, $sformatf("lag: %0d output beats while frame %0d should be held", out_beats - beats, held));
+        reg_expect(REG_ERROR_BLOCKS, 32'hFFFF_FFFF, 32'(errors), S_LAG_HOLD,
+                   $sformatf("lag: ERROR_BLOCKS with the flagged header of frame %0d held", held));
+        note($sformatf("lag: frame %0d watched for %0d cycles, FRAME_HOLD 1 in %0d of %0d reads", held, cycle - start,
+                       hold_reads, reads));
+
+        // every depth frame in order
+        hold_watch = 1'b0;
+        foreach (ahead[n])
+          queue_depth(ahead[n], 0, 0, 0);
+        queue_depth(held, 0, 0, 0);
+        queue_depth(after, 0, 0, 0);
+      end
+    join
+    check_pairing(lead);
+    check_pairing(held);
+    check_pairing(after);
+    check_counters("lag");
+  endtask
+
+  // TEST: FLAGGED FIRST FRAME AFTER A RESET
+  // A flagged frame first, its depth offered 200 cycles after the next frame
+  // start, then two normal frames.
+  task automatic flagged_first_scene(input cfg_t cfg, input int depth_mm, input string what);
+    int flagged;
+    int next;
+    int last;
+    int next_header;
+    flagged = plane_frame(cfg, 1'b1, depth_mm, 2, -12, 12, 3, 1'b1);
+    next = plane_frame(cfg, 1'b0, depth_mm + 14, 2, -12, 12, 4, 1'b0);
+    last = plane_frame(cfg, 1'b0, depth_mm - 9, 2, -12, 12, 4, 1'b0);
+    check_scene_depth(next);
+    check_scene_depth(last);
+    fork
+      run_scene(40000, what);
+      begin
+        wait (frm_sent[next] > 0);
+        next_header = cycle;
+        wait_clk(200);
+        queue_depth(flagged, 0, 0, 0);
+        queue_depth(next, 0, 0, 0);
+        queue_depth(last, 0, 0, 0);
+      end
+    join
+    note($sformatf("%s: depth frame %0d offered at %0d, the next frame's first header at %0d", what, flagged,
+                   frm_depth_offer[flagged], next_header));
+    check_pairing(next);
+    check_pairing(last);
+    check_counters(what);
+  endtask
+
+  task automatic test_flagged_first();
+    cfg_t cfg;
+
+    // both domains
+    note("flagged first: flagged frame first after both resets, its depth late");
+    random_rate(5, 0, 90);
+    both_reset(32);
+    flagged_first_scene(plain_cfg(64, 48, 1'b0), 512, "flagged first, both resets");
+
+    // rst_n alone, then a commit of another set
+    note("flagged first: flagged frame first after rst_n alone and a new commit, its depth late");
+    clk_reset(32);
+    wait_clk(24);
+    cfg = plain_cfg(64, 56, 1'b0);
+    cfg[CFG_WEIGHT] = {16'd150, 16'd5};
+    flagged_first_scene(cfg, 530, "flagged first, rst_n alone");
+  endtask
+
   // RUN
   task automatic finish_run();
     int ambiguous;
@@ -3805,6 +3964,8 @@ module tsdf_tb;
       "commits":  test_commits();
       "pairing":  test_pairing();
       "commit_reset": test_commit_reset();
+      "lag":      test_lag();
+      "flagged_first": test_flagged_first();
       default:    fail(S_BENCH, {"unknown test ", name});
     endcase
   endtask
