@@ -41,8 +41,8 @@ frames).
 Stream sources
 --------------
 
-The design checks none of these rules, and the block source in the SoC must keep them
-(Cichlid-TSDF interface, section Block input stream):
+The design checks none of these rules, and the sources in the SoC must keep them
+(Cichlid-TSDF interface, sections Block input stream and Frames on the two streams):
 
 - ``bi_ready[k]`` is a registered permission for the next cycle. The source presents a
   beat for lane ``k`` only in a cycle that follows one with ``bi_ready[k]`` high, and that
@@ -56,9 +56,13 @@ The design checks none of these rules, and the block source in the SoC must keep
   discards an output block cut short by ``rst_n``.
 - Within a frame, headers come with ``v_lo`` non-decreasing. Other orders are legal and
   cost stalls or error-flagged blocks.
-- The depth stream carries exactly the depth frames that the block stream integrates, in
-  the same order: one depth frame for every block frame, also for a frame whose every
-  block is error-flagged.
+- The depth stream carries one depth frame for every block frame, in the same order,
+  also for a frame whose every block is error-flagged. Pairing is by count, so a depth
+  frame left out or added goes unnoticed and shifts every later pairing.
+- Neither source waits for a transfer on the other stream, since each stream can stall
+  until the other moves.
+- After a ``clk`` reset the depth source starts again with the ``di_sof`` beat of the
+  depth frame of the first block frame.
 
 The output stream (``bo_*``) and the depth stream (``di_*``) are plain valid/ready.
 

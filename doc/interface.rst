@@ -238,13 +238,9 @@ The source must keep these ordering rules, which the design does not check:
   frame-start block rather than pass it.
 - The first block after a ``clk`` reset has ``frame_start`` set. If it does
   not, it is treated as if it had.
-- After a ``clk`` reset the source starts every lane at the first beat of a
-  block, and blocks that were in flight are lost. The output stream can end
-  in the middle of a block when ``rst_n`` is asserted, and the sink discards
-  that partial block.
-- The depth stream carries exactly the depth frames that the block stream
-  integrates, in the same order: one depth frame for every block frame,
-  also for a frame whose every block is error-flagged.
+
+The rules that tie the block stream to the depth stream, and those for a
+``clk`` reset, are given in Frames on the two streams.
 
 Block output stream
 -------------------
@@ -270,21 +266,65 @@ in bits ``16k+15 : 16k`` and the leftmost pixel in bits 15:0. A row of
 of each frame. The stream is plain valid/ready on ``di_valid`` and
 ``di_ready``.
 
-Depth frames pair with block frames in order: the n-th ``di_sof`` beat
-after a ``clk`` reset starts the depth frame of the n-th block frame. The
-loader is in a frame from the ``di_sof`` beat that starts it until the next
-window restart. A ``di_sof`` beat waits at the top until the window restart
-of its own block frame has come. Until then the top holds that beat and the
-beats behind it, so ``di_ready`` falls once the top's buffer (at most 24
-beats) is full, and no beat is lost. A block frame whose every block is
-error-flagged can end before its depth frame starts. That depth frame is
-then accepted and discarded whole, and the next ``di_sof`` beat is judged
-in the same way. Beats that are not ``di_sof`` are loaded while the loader
-is in a frame, and otherwise accepted and discarded: after a ``clk`` reset
-until the first ``di_sof``, and after a window restart the old frame's
-remaining beats until the next ``di_sof``. Beats past row ``FRAME_H - 1``
-of a frame are also accepted and discarded. A depth frame may end before
-row ``FRAME_H - 1`` when no block of its frame needs a row that it lacks.
+Beats that are not ``di_sof`` are loaded while the loader is in a frame,
+and otherwise accepted and discarded. The loader is in a frame from the
+``di_sof`` beat that starts it until the next window restart, so the beats
+before the first ``di_sof`` after a ``clk`` reset are discarded, and so are
+the beats of a depth frame that remain when the window restarts for the
+next frame. Beats past row ``FRAME_H - 1`` of a frame are also accepted and
+discarded. A depth frame may end before row ``FRAME_H - 1`` when no block
+of its frame needs a row that it lacks.
+
+Frames on the two streams
+-------------------------
+
+The depth stream carries one depth frame for every block frame, in the same
+order, also for a frame whose every block is error-flagged. Pairing is by
+count: the n-th ``di_sof`` beat after a ``clk`` reset starts the depth frame
+of the n-th block frame. The design cannot check this rule. A depth frame
+that is left out pairs every later block frame with the depth frame of the
+block frame after it, and one too many pairs them with the one before, with
+no error flag and no hold.
+
+A ``di_sof`` beat waits at the top until the window restart of its own block
+frame (Configuration and frames). The top takes that beat and at most two
+beats behind it, and ``di_ready`` then stays low until the restart. No beat
+is lost. A block frame whose every block is error-flagged reads no depth and
+can end before its depth frame starts. That depth frame is accepted and
+discarded whole when it comes, and the next ``di_sof`` beat is judged in the
+same way. Block frames can so run ahead of their depth frames, up to the
+limit of the frame-start hold. The hold is reached only when block frames
+keep ending before their depth frames start, and ``FRAME_HOLD`` then stays
+1 until the ``di_sof`` beat of the oldest missing depth frame comes.
+
+Neither source may wait for a transfer on the other stream, because each
+stream can stall until the other moves:
+
+- ``di_ready`` stays low from a held ``di_sof`` beat until the window
+  restart of its block frame, which comes only after the frame-start header
+  of that frame has transferred and every earlier block has written back its
+  last voxel.
+- ``di_ready`` falls once the loader has reached row ``release_row + R``
+  (Depth window interlock). With no block reserved, ``release_row`` stays at
+  the ``v_lo`` of the last header captured, so only later headers move it
+  on.
+- ``bi_ready[k]`` falls while the blocks of lane ``k`` wait for rows of
+  their depth frame.
+
+A source that sends a whole depth frame before the frame-start header of
+its block frame, or that holds a depth frame back until the last header of
+its block frame has transferred, can therefore stop both streams for good.
+
+At a ``clk`` reset:
+
+- The block source starts every lane again at the first beat of a block,
+  and blocks that were in flight are lost. The output stream can end in the
+  middle of a block when ``rst_n`` is asserted, and the sink discards that
+  partial block.
+- Depth beats that transfer after ``rst_n`` falls, while ``di_ready`` is
+  still high (Resets), are lost with the reset, and so is the rest of the
+  depth frame in flight. The depth source starts again with the ``di_sof``
+  beat of the depth frame of the first block frame after the reset.
 
 Register map
 ------------
@@ -435,20 +475,17 @@ applied in one of two events:
 Applying a commit clears ``CTRL.COMMIT``. ``bi_ready`` and ``di_ready`` are
 low while ``ACTIVE_VALID`` is 0.
 
-A frame-start block is held before the capture of its header, and no
-other header is taken, until every earlier block has written back its last
-voxel and fewer than seven earlier block frames still wait for their depth
-frames to start. Then, in this order, the pending commit, if any, is applied and its
-broadcast completes, the depth window restarts (every reservation is gone,
-``release_row`` and ``rows_loaded`` are 0), and the held block is captured
-and checked against the new frame. A frame therefore never sees a mixed
-configuration, and the last voxels of a frame are updated with its own
-truncation and weights. The first frame-start block after a ``clk`` reset
-restarts the window in the same way. After a ``clk`` reset software must
-set ``CTRL.COMMIT`` again, since the active set is invalid. Up to seven block
-frames can so start ahead of their depth frames. A source that leaves out
-the depth frame of a block frame therefore holds the frame start seven
-frames later, with ``FRAME_HOLD`` at 1, until that depth frame comes.
+A frame-start block is held before the capture of its header, and no other
+header is taken, until every earlier block has written back its last voxel
+and fewer than seven earlier block frames still wait at the top for their
+depth frames to start. Then, in this order, the pending commit, if any, is
+applied and its broadcast completes, the depth window restarts (every
+reservation is gone, ``release_row`` and ``rows_loaded`` are 0), and the
+held block is captured and checked against the new frame. A frame therefore
+never sees a mixed configuration, and the last voxels of a frame are updated
+with its own truncation and weights. The first frame-start block after a
+``clk`` reset restarts the window in the same way. After a ``clk`` reset software must
+set ``CTRL.COMMIT`` again, since the active set is invalid.
 
 Depth window interlock
 ----------------------
@@ -744,6 +781,31 @@ before its response arrives. Responses are never refused.
      - in
      - 1, 5, 32
      - configuration broadcast (``tsdf_depth`` keeps ``FRAME``)
+
+From the 3rd cycle after a ``win_restart`` pulse, ``win_rows`` counts the
+rows of the new frame, 0 until its first row is written. The loader
+sequences no beat in the cycle in which it takes the restart, and it drops a
+beat placed but not yet written.
+
+The loader counts the window restarts less the ``dl_sof`` beats it has
+sequenced, and judges each ``dl_sof`` beat by that count when the beat is
+the oldest not yet sequenced:
+
+- at 0 the beat waits, and the beats behind it wait with it;
+- at 1 the beat starts the frame and is loaded;
+- at 2 or more the beat belongs to a block frame that has already ended,
+  and it is discarded with every beat up to the next ``dl_sof``.
+
+The top sends the n-th ``dl_sof`` beat after a reset no earlier than the
+3rd cycle after the n-th ``win_restart`` pulse, since its depth link sees
+the restart through one more register than ``tsdf_depth`` does. The count is
+therefore at least 1 at every ``dl_sof`` beat from the top. It is also at
+most 15. The top lets a frame start only while fewer than 7 of its restarts
+are ahead of the ``dl_sof`` beats it has sent (Configuration and frames), so
+with that frame's own restart at most 7 are ahead. At most 8 beats, and so
+at most 8 ``dl_sof`` beats, can lie between the top's depth link and the
+loader's sequencer, one for each of the link's credits. The loader's counter
+holds 31.
 
 Each depth port presents its two oldest entries among those of its
 distribution register not granted in the previous cycle.

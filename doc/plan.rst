@@ -141,6 +141,13 @@ works from the same value, received later, so a block let through this way
 still finds its rows in the window. The overlap rule below reads the slots
 themselves and sees every reservation in time.
 
+A window restart is the one place where a stale count could let a block
+through, because ``rows_loaded`` falls to 0 in the loader while counts of
+the old frame are still on their way back to the dispatcher. After a
+restart the dispatcher therefore takes no rows at all until it has received
+a count of 0 and 16 cycles have passed, which covers the round trip of five
+cycles, and only then uses the counts it receives.
+
 A block is error-flagged at capture, and written back unchanged, when its
 ``v_lo`` is below ``release_row``, when its span does not fit the window or
 the frame, or when an earlier reserved block reaches ``R`` rows or more
@@ -150,23 +157,21 @@ rows, because every younger block's ``v_lo`` lies less than ``R`` rows
 below its ``v_hi`` and its own span is under ``R``, and so it always
 completes.
 
-A frame-start block is held before its load, and no other header is
-taken, until every earlier block has written back its last voxel and fewer
-than seven earlier frames wait for their depth frames at the top. Then the
-pending commit is applied, the window restarts and the held block goes
-ahead. Waiting for the write-back, and not only for the last depth
-response, keeps the last voxels of a frame on their own truncation and
-weights, because the back end reads them about ten cycles after the
-response. After a restart the loader discards the old frame's remaining
-beats until ``di_sof``. Depth frames pair with block frames in order. A
-frame whose blocks are all error-flagged can end before its depth frame
-starts, so the top and the loader each count the restarts not yet matched
-by a ``di_sof``, and the loader discards a whole depth frame whose block
-frame has already ended. The frame-start hold keeps at most seven block
-frames ahead of their depth frames, so the counts stay small (at most 7 at
-the top and 16 in the loader). The source must send a frame-start header after
-every header of the previous frame and before any other header of its own
-frame.
+A frame-start block is held before its load, and no other header is taken,
+until every earlier block has written back its last voxel and the depth
+stream is not too far behind (interface specification, section
+Configuration and frames). Then the pending commit is applied, the window
+restarts and the held block goes ahead. Waiting for the write-back, and not
+only for the last depth response, keeps the last voxels of a frame on their
+own truncation and weights, because the back end reads them about ten
+cycles after the response. After a restart the loader discards the old
+frame's remaining beats until ``di_sof``. A frame whose blocks are all
+error-flagged can end before its depth frame starts, so the top and the
+loader each count the restarts not yet matched by a ``di_sof``, and the
+loader discards a whole depth frame whose block frame has already ended.
+The frame-start hold keeps both counts small. The sources' rules are given
+in the interface specification, section Frames on the two streams, and the
+loader's rule and bound in its section Partition ports.
 
 Clocks, resets and modes
 ------------------------
