@@ -34,9 +34,11 @@ low and asynchronous at the pins, and each passes a two-flop synchronizer in its
 domain, so the SoC can assert and release them without regard to either clock. Each must
 stay low for at least 32 ``clk`` cycles (``rst_n``) or 16 ``aclk`` cycles (``aresetn``)
 while both clocks run, and either can be asserted alone. After ``rst_n`` the active
-configuration is invalid and ``bi_ready`` and ``di_ready`` stay low until software sets
-``CTRL.COMMIT`` again (Cichlid-TSDF interface, sections Resets and Configuration and
-frames).
+configuration is invalid and ``bi_ready`` and ``di_ready`` stay low until a commit is
+applied. A commit left pending from before ``rst_n`` is applied as soon as the ``clk``
+domain leaves reset, with the shadow set as it then stands, so software must not write
+the shadow set while such a commit waits (Cichlid-TSDF interface, sections Resets and
+Configuration and frames).
 
 Stream sources
 --------------

@@ -424,17 +424,25 @@ the configuration broadcast is ``(offset - 0x020) / 4``, 0 to 19.
 ``ACTIVE_VALID``, ``FRAME_HOLD``, ``BUSY``, ``ERROR``, ``BLOCKS_OUT`` and
 ``ERROR_BLOCKS`` belong to the ``clk`` domain. A read accepted on the 5th
 ``aclk`` edge after an event that changes one of them, or later, returns the
-new value. The events are the first input beat of a block for ``BUSY``, the
-capture of a header for ``ERROR``, ``ERROR_BLOCKS`` and ``FRAME_HOLD``, the
-last output beat of a block for ``BLOCKS_OUT`` and ``BUSY``, and the end of
-a commit's broadcast for ``ACTIVE_VALID``. While the ``clk`` domain is in
-reset, a read of ``STATUS``, ``ERROR``, ``BLOCKS_OUT`` or ``ERROR_BLOCKS``,
-a write of ``ERROR``, and a write of ``CTRL`` with ``wstrb[0]`` and bit 0
-set answer SLVERR and have no effect (a ``CTRL`` write answered SLVERR
-changes ``IRQ_EN`` neither). The ``clk`` domain counts as in reset, for
-this rule, from no later than 8 ``clk`` cycles after ``rst_n`` falls until
-no later than 16 ``clk`` cycles after it rises; an access accepted later
-is served normally. ``irq`` is ``IRQ_EN and ERROR.WINDOW``.
+new value. The events are:
+
+- the first input beat of a block for ``BUSY``, and the last output beat of
+  a block for ``BLOCKS_OUT`` and ``BUSY``;
+- the capture of a header for ``ERROR``, ``ERROR_BLOCKS`` and the fall of
+  ``FRAME_HOLD``;
+- the transfer of a frame-start header, or the capture of the header ahead
+  of it when that comes later, for the rise of ``FRAME_HOLD`` (the 4th
+  ``aclk`` edge after a transfer in simulation);
+- the end of a commit's broadcast for ``ACTIVE_VALID``.
+
+While the ``clk`` domain is in reset, a read of ``STATUS``, ``ERROR``,
+``BLOCKS_OUT`` or ``ERROR_BLOCKS``, a write of ``ERROR``, and a write of
+``CTRL`` with ``wstrb[0]`` and bit 0 set answer SLVERR and have no effect (a
+``CTRL`` write answered SLVERR changes ``IRQ_EN`` neither). The ``clk``
+domain counts as in reset, for this rule, from no later than 8 ``clk``
+cycles after ``rst_n`` falls until no later than 16 ``clk`` cycles after it
+rises; an access accepted later is served normally. ``irq`` is
+``IRQ_EN and ERROR.WINDOW``.
 
 Software keeps ``FRAME_W`` a multiple of 8 from 8 to the window's width
 (512 pixels in mode 0, 256 in mode 1) and ``FRAME_H`` from 1 to 1023.
@@ -451,9 +459,18 @@ Concurrent accesses:
   lost.
 - A write of ``CTRL`` and a read of ``STATUS`` on the same edge: the read
   returns ``COMMIT_PENDING`` from before the write.
-- A commit write while a frame-start block is held: the commit is applied
-  at that frame start if it became pending before the dispatcher took the
-  snapshot of the shadow set, and otherwise at the next frame start.
+- A commit write while another commit is being applied, at a frame start
+  or at once. The design decides on a commit only while no snapshot,
+  broadcast or frame-start acknowledgement is in progress, and it samples
+  the pending commit and the shadow set on one ``aclk`` edge. A commit that
+  became pending before that edge is consumed by the snapshot. One that
+  becomes pending on that edge is not in the sample but is cleared with the
+  commit that is, and nothing is lost, since the slave completes one write
+  at a time and every shadow write answered before it is in the snapshot.
+  One that becomes pending on the next ``aclk`` edge, at which the slave
+  samples the take, or later stays pending. The first decision after the
+  broadcast sees ``ACTIVE_VALID`` at 1, so that commit is applied at the
+  next frame start, also after a commit applied at once.
 
 Configuration and frames
 ------------------------
@@ -472,8 +489,14 @@ applied in one of two events:
   shadow write answered before the commit and none answered after it.
 - At a frame start, as below.
 
-Applying a commit clears ``CTRL.COMMIT``. ``bi_ready`` and ``di_ready`` are
-low while ``ACTIVE_VALID`` is 0.
+Applying a commit clears ``CTRL.COMMIT`` at the snapshot, but
+``ACTIVE_VALID`` rises only at the end of the broadcast. After a commit
+applied at once, reads accepted from the 3rd to the 12th ``aclk`` edge after
+the one at which ``s_axi_bvalid`` of the commit write rises return both
+``COMMIT_PENDING`` and ``ACTIVE_VALID`` at 0 (in simulation), so software
+waits for ``ACTIVE_VALID``, not for ``COMMIT_PENDING``, to know that the
+commit is applied. ``bi_ready`` and ``di_ready`` are low while
+``ACTIVE_VALID`` is 0.
 
 A frame-start block is held before the capture of its header, and no other
 header is taken, until every earlier block has written back its last voxel
@@ -484,8 +507,16 @@ reservation is gone, ``release_row`` and ``rows_loaded`` are 0), and the
 held block is captured and checked against the new frame. A frame therefore
 never sees a mixed configuration, and the last voxels of a frame are updated
 with its own truncation and weights. The first frame-start block after a
-``clk`` reset restarts the window in the same way. After a ``clk`` reset software must
-set ``CTRL.COMMIT`` again, since the active set is invalid.
+``clk`` reset restarts the window in the same way.
+
+After a ``clk`` reset the active set is invalid. ``CTRL`` belongs to the
+``aclk`` domain and keeps a pending commit over a ``clk`` reset. Such a
+commit is applied at once when the ``clk`` domain leaves reset, about 20
+cycles after ``rst_n`` rises, with the shadow set as it stands then.
+Software that reads ``CTRL.COMMIT`` at 1 after ``rst_n`` falls must
+therefore leave the shadow set alone until ``ACTIVE_VALID`` reads 1, or the
+first frames run on a set that is partly rewritten. With no commit pending,
+software sets ``CTRL.COMMIT`` again once the ``clk`` domain is out of reset.
 
 Depth window interlock
 ----------------------
@@ -563,6 +594,20 @@ are low. From then until 4 ``aclk`` cycles after ``aresetn`` rises, ``s_axi_awre
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
 are low and ``irq`` is low. A transfer offered in the first cycle in which
 the ready is high is accepted.
+
+``aresetn`` clears the pending commit and every shadow register on the same
+``aclk`` edge, and the ``clk`` domain samples the pending commit and the
+shadow set on the same ``clk`` edge, so a snapshot never pairs a commit from
+before the reset with a shadow set cleared by it. A commit that is pending
+when ``aresetn`` falls is either taken before the reset reaches ``CTRL`` or
+cleared by it. While ``ACTIVE_VALID`` is 0 the two cases differ in
+``ACTIVE_VALID``. At a frame start both leave ``COMMIT_PENDING`` at 0,
+``ACTIVE_VALID`` at 1 and the shadow set at 0, and the active set cannot be
+read, so software cannot tell whether the held frame and the frames after
+it run on the committed set or on the one before. Software that needs a
+known set after an ``aresetn`` writes the whole shadow set and sets
+``CTRL.COMMIT`` again. The frame start that consumes that commit
+(``CTRL.COMMIT`` reads 0 again) and every later one run on that set.
 
 Voxel arithmetic
 ----------------
