@@ -13,7 +13,8 @@ and by a fresh reviewer of the top grid within the layout rules, the cut
 partition pins and the spaced wires over the lanes (W1 to W5), and by a
 fresh reviewer of the bump columns moved onto ``u_depth``'s centre line
 (X1 to X6), and by a fresh reviewer of the loader's writes put ahead of the
-reads (Y1 to Y5).
+reads (Y1 to Y5), and by a fresh reviewer of the pairing of depth frames with
+block frames and of the commit snapshot (Z1 to Z11).
 Each row gives the failing case that was shown, its severity, the fix now
 in the plan or the interface specification, and the test or run that
 covers it. Test names are testbench runs (``+test=NAME``) or model checks.
@@ -627,3 +628,135 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
        ``rows_loaded`` starts again at 0, which the loader does.
      - bench ``test=restart`` (restarts with a beat ready); no run sweeps a
        restart around the last beat of a row
+   * - Z1
+     - A source that sends a whole depth frame before the frame-start header
+       of its block frame, or holds a depth frame back until the last header
+       of its block frame, stops both streams for good: the top holds the
+       ``di_sof`` beat until the restart, and the loader stops ``R`` rows
+       past ``release_row`` until later headers move it on. No rule forbade
+       such a source, and the interface put the top's buffer behind a held
+       ``di_sof`` at 24 beats.
+     - medium
+     - No design change, since both streams have bounded buffers. Section
+       Frames on the two streams has the rule that neither source waits for
+       a transfer on the other, with the three stalls behind it. The top
+       takes the held ``di_sof`` beat and at most two beats behind it (three
+       skid entries in ``u_di_io``, seen in simulation).
+     - ``test=pairing`` holds ``di_sof`` beats at the top with ``di_ready``
+       low; no run breaks the rule, which would hang, and the bench still
+       allows 32 beats behind a held ``di_sof``
+   * - Z2
+     - The order of ``win_restart`` and ``dl_sof`` at ``tsdf_depth``'s ports
+       and the loader's count of restarts less sequenced ``dl_sof`` beats
+       were stated nowhere, so a partition testbench could send a ``dl_sof``
+       ahead of its restart.
+     - medium
+     - The design keeps the order: the top's depth link sees a restart one
+       register after ``tsdf_depth`` and sends a ``dl_sof`` only against a
+       restart of its own, no earlier than the 3rd cycle after the pulse.
+       The Partition ports section states this, the loader's rule (0 waits,
+       1 loads, 2 or more discards the frame) and the bound of 15, derived.
+     - ``test=pairing`` (counts 1 and 2, a depth frame discarded whole);
+       count 0 cannot come from the top and no partition testbench drives
+       it, and no run takes the count near 15
+   * - Z3
+     - The plan said that stale status can only make the loader or a lane
+       wait, but across a restart ``rows_loaded`` falls to 0 while the
+       dispatcher's copy still holds the old frame's count, so a held block
+       captured just after the restart looked admissible on that count.
+     - medium
+     - The dispatcher already takes no rows after a restart until it has
+       received a count of 0 and 16 cycles have passed. The plan says so.
+     - ``test=pairing`` and ``test=restart`` capture held blocks two cycles
+       after restarts from counts of 95 to 112 and check their voxels
+   * - Z4
+     - A commit pending when ``rst_n`` falls stays pending, since ``CTRL``
+       is in the ``aclk`` domain, and is applied at once when the ``clk``
+       domain leaves reset, with the shadow set as software may have
+       partly rewritten it after the reset.
+     - medium
+     - The design behaves as described and is not changed. Section
+       Configuration and frames states it, and software that reads
+       ``CTRL.COMMIT`` at 1 after ``rst_n`` falls must leave the shadow set
+       alone until ``ACTIVE_VALID`` reads 1.
+     - ``test=crossing`` applies commits left pending over a ``clk`` reset;
+       no run writes the shadow set during the reset
+   * - Z5
+     - A second commit written during a broadcast could be applied at once
+       on the next decision.
+     - medium
+     - None needed: no decision is taken while a snapshot, broadcast or
+       frame-start acknowledgement is in progress, and the decision after
+       the broadcast sees ``ACTIVE_VALID`` at 1, so the commit waits for the
+       next frame start. The Concurrent accesses list states this and the
+       cases of a commit on the sample's own ``aclk`` edge (cleared with the
+       commit it joins, nothing lost) and on the take's edge (kept pending).
+     - ``test=commits`` (a commit pending during a frame-start broadcast);
+       no run writes a second commit during a broadcast applied at once, or
+       on the sample's or the take's edge
+   * - Z6
+     - The argument that a frame never sees a mixed set assumed that
+       ``aresetn`` clears the pending commit and every shadow register on
+       one ``aclk`` edge.
+     - low
+     - It does, and the ``clk`` domain samples both on one ``clk`` edge. The
+       Resets section says so.
+     - ``test=commit_reset`` (``aresetn`` swept over 95 cycles of a frame
+       start's decision and 24 offsets of a commit applied at once, every
+       block on one set whole)
+   * - Z7
+     - After an ``aresetn`` during a frame-start hold, software cannot tell
+       whether its commit was taken or cleared: both read
+       ``COMMIT_PENDING`` 0 and ``ACTIVE_VALID`` 1 with the shadow set at 0,
+       and the active set is not readable.
+     - low
+     - The Resets section states the ambiguity, and that software writes
+       the whole set and commits again, the frame start that consumes that
+       commit being the first on a known set. A count of applied commits
+       in a register, which would settle it, is not done.
+     - ``test=commit_reset`` shows frames on both sets and accepts either
+   * - Z8
+     - No event was given for the rise of ``FRAME_HOLD``, and after a commit
+       applied at once ``STATUS`` reads ``ACTIVE_VALID`` 0 and
+       ``COMMIT_PENDING`` 0 for several ``aclk`` edges.
+     - low
+     - The rise follows the transfer of the frame-start header, or the
+       capture of the header ahead of it when later, within the 5 ``aclk``
+       edges of the other events (the 4th after a transfer in simulation).
+       Both bits read 0 from the 3rd to the 12th ``aclk`` edge after the
+       commit write's ``s_axi_bvalid`` rises, and the interface says to wait
+       for ``ACTIVE_VALID``.
+     - ``test=commits`` and ``test=discard`` read ``FRAME_HOLD`` set during
+       holds; no run times the rise, and none times ``STATUS`` after a
+       commit applied at once
+   * - Z9
+     - A source that leaves out a depth frame was said to hold the frame
+       start seven frames later, but pairing is by count, so the omission
+       shifts every later pairing without notice, and no hold follows
+       while frames have depth to wait for.
+     - low
+     - Section Frames on the two streams says that pairing is by count, that
+       a missing or extra depth frame is not detected, and that the hold
+       comes only when block frames keep ending before their depth frames.
+     - none: no run leaves out a depth frame or reaches the hold
+   * - Z10
+     - The depth source's rules at a ``clk`` reset were missing: beats taken
+       in the cycles after ``rst_n`` falls, while ``di_ready`` is still high,
+       are lost with the reset.
+     - low
+     - Section Frames on the two streams now gives them beside the block
+       source's: those beats and the rest of the depth frame in flight are
+       lost, and the depth source starts again with the ``di_sof`` beat of
+       the first block frame's depth frame after the reset.
+     - ``test=resets`` (clk reset mid-frame, stray beats discarded before the
+       first ``di_sof``); the bench drops ``di_valid`` as ``rst_n`` falls,
+       so no beat transfers during the reset's first cycles
+   * - Z11
+     - Rules were stated more than once (the pairing rule three times, the
+       frame-start order twice, the hold's seven frames three times), and the
+       loader's bound of 16 was not derived; it is 15.
+     - low
+     - Each rule stands once in the interface specification, the loader's
+       bound of 15 is derived in the Partition ports section, and the plan
+       refers to the interface sections by title.
+     - none needed
