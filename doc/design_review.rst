@@ -738,7 +738,8 @@ covers it. Test names are testbench runs (``+test=NAME``) or model checks.
      - Section Frames on the two streams says that pairing is by count, that
        a missing or extra depth frame is not detected, and that the hold
        comes only when block frames keep ending before their depth frames.
-     - none: no run leaves out a depth frame or reaches the hold
+     - ``test=lag`` reaches the hold with seven flagged frames ahead; no run
+       leaves out a depth frame
    * - Z10
      - The depth source's rules at a ``clk`` reset were missing: beats taken
        in the cycles after ``rst_n`` falls, while ``di_ready`` is still high,

@@ -152,7 +152,7 @@ module tsdf_tb;
   localparam string S_ERR_VOXEL  = "Depth window interlock: an error-flagged block is processed with every voxel written back unchanged";
   localparam string S_ERR_ADMIT  = "Depth window interlock: an error-flagged block is admitted at once, since it reads no depth";
   localparam string S_PROGRESS   = "Depth window interlock: no block can wait for rows that a later block holds";
-  localparam string S_DEPTH_HOLD = "Depth stream: di_ready falls once the top's buffer (at most 24 beats) is full";
+  localparam string S_DEPTH_HOLD = "Frames on the two streams: the top takes a held di_sof beat and at most two beats behind it";
   localparam string S_RST_QUIET  = "Resets: in clk reset and 8 cycles after, bi_ready, di_ready and bo_valid are low";
   localparam string S_ARST_QUIET = "Resets: in aclk reset and 4 aclk cycles after, AXI readies, bvalid, rvalid and irq are low";
   localparam string S_RST_TABLE  = "Resets: rst_n clears ACTIVE_VALID, ERROR, BLOCKS_OUT, ERROR_BLOCKS, FRAME_HOLD, keeps shadow and CTRL";
@@ -184,7 +184,7 @@ module tsdf_tb;
   localparam string S_W1C        = "Concurrent accesses: ERROR.WINDOW W1C acts in exactly one clk cycle, an error in that cycle or later leaves it set";
   localparam string S_GOAL       = "throughput goal of the workload, 875 per mille";
   localparam string S_BENCH      = "bench setup";
-  localparam string S_PAIRING    = "Block input stream: one depth frame for every block frame, in the same order, also for a frame whose every block is error-flagged";
+  localparam string S_PAIRING    = "Frames on the two streams: one depth frame for every block frame, in the same order, also for a frame whose every block is error-flagged";
   localparam string S_ONE_SET    = "Configuration and frames: a frame never sees a mixed configuration";
   localparam string S_ARST_COMMIT = "Resets: aresetn alone keeps the active configuration, so a frame runs on the old set or on the committed one";
   localparam string S_LAG_FREE   = "Configuration and frames: up to seven block frames can start ahead of their depth frames";
@@ -342,7 +342,7 @@ module tsdf_tb;
   int           dq_frame [$];
   int           held_frame;      // frame whose di_sof beat went in last
   int           held_beats;      // beats taken since, while its first header is not in
-  int           held_limit = 32; // 8 in the loader's input buffer and 24 in the top's
+  int           held_limit = 3;  // the di_sof beat and two behind it
   int           dq_gap [$];
   int           di_gap_pct;
   int           di_beats;
