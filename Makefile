@@ -405,7 +405,8 @@ slack: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(if $(filter place,$(C
 # CI
 # Every level at full size through detailed routing, ECO and GDS, then sign-off's early run
 # on each level's placed DEF, one level at a time and all three even when one fails, and
-# the project's own checks on the routed layouts.
+# the project's own checks on the routed layouts. The early runs add about 17 minutes
+# (lane 422 s and depth 364 s at 3 threads, top 253 s at 4).
 ci: test-model lock bench reset-check reset-check-fails
 	$(MAKE) -j2 final NUM_CORES=$(NUM_CORES)
 	$(MAKE) -k early NUM_CORES=$(NUM_CORES)
