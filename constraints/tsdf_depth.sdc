@@ -11,13 +11,9 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees the shift paths.
+# The flow leaves scan_en free (SCAN_EN_FREE=1), so that repair also sees its shift paths.
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
-if {$scan_en_free} {
-  # Setup of the scan enable is timed by sign-off in shift mode, at the 5 ns period from
-  # the test group's budget, not at the core clock.
-  set_false_path -setup -from [get_ports scan_en]
-} elseif {$mode ne "shift" && !$abstract} {
+if {$mode ne "shift" && !$scan_en_free && !$abstract} {
   # Functional mode holds every scan mux and clock gate test enable off. The timing view
   # leaves scan_en free, since with the constant its Liberty has no arc on scan_en and the
   # top could not time the enable in shift mode.
@@ -43,4 +39,20 @@ set_load 4 [all_outputs]
 # PARTITION PORTS
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] budgets.tcl]
-::apply_port_budgets tsdf_depth [at_mean_arrival clk] $period
+set reference [at_mean_arrival clk]
+::apply_port_budgets tsdf_depth $reference $period
+
+# SCAN ENABLE IN THE FLOW
+# Sign-off times the setup of scan_en in shift mode, at 5 ns from the test group's budget.
+# The flow has the functional clock alone, so it gives scan_en as many cycles as cover 5 ns
+# (seven, 5184.9 ps) and an input delay later than the budget by the amount that they
+# exceed 5 ns. Repair then sees shift mode's setup requirement on the enable tree, and the
+# hold check stays on the launch edge.
+if {$scan_en_free} {
+  set shift_period 5000.0
+  set cycles [expr {int(ceil($shift_period / $period))}]
+  set share [dict get $::port_budgets tsdf_depth test share]
+  set_input_delay {*}$reference -max [expr {$share * $shift_period + $cycles * $period - $shift_period}] [get_ports scan_en]
+  set_multicycle_path -setup $cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports scan_en]
+}

@@ -15,13 +15,9 @@ set_clock_uncertainty -setup 22 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 
 # MODE
-# The flow leaves scan_en free (SCAN_EN_FREE=1), so that hold repair also sees the shift paths.
+# The flow leaves scan_en free (SCAN_EN_FREE=1), so that repair also sees its shift paths.
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
-if {$scan_en_free} {
-  # Setup of the scan enable is timed by sign-off in shift mode, at the 5 ns period from
-  # the scan ports' budget, not at the core clock.
-  set_false_path -setup -from [get_ports scan_en]
-} elseif {!$shift} {
+if {!$shift && !$scan_en_free} {
   # Functional mode holds every scan mux and clock gate test enable off.
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -79,7 +75,8 @@ set_false_path -hold -from [get_ports {rst_n aresetn}]
 # aclk chain as a crossing between the two related clocks.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
-set scan_budget [expr {$shift ? 1500 : 0}]
+set shift_scan_budget 1500.0
+set scan_budget [expr {$shift ? $shift_scan_budget : 0}]
 set clk_scan_in {}
 set clk_scan_out {}
 for {set bit 0} {$bit < 23} {incr bit} {
@@ -94,9 +91,22 @@ set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[23]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
-if {$shift || $scan_en_free} {
+if {$shift} {
   set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+} elseif {$scan_en_free} {
+  # Sign-off times the setup of scan_en in shift mode, at 5 ns from the scan ports' budget.
+  # The flow has the functional clocks alone, so it gives scan_en as many clk cycles as
+  # cover 5 ns (seven, 5184.9 ps) and an input delay later than the budget by the amount
+  # that they exceed 5 ns, so that repair sees shift mode's requirement on the enable tree.
+  # The few aclk flops that scan_en reaches lie beside the reset synchronizers and are left
+  # to sign-off (742 ps of setup slack in flat timing).
+  set cycles [expr {int(ceil(5000.0 / $clk_period))}]
+  set_input_delay {*}$core -max [expr {$shift_scan_budget + $cycles * $clk_period - 5000.0}] [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_multicycle_path -setup $cycles -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks aclk]
 }
 if {!$shift && $scan_en_free} {
   # The flow keeps the hold checks of the scan ports, so that their first and last flops
