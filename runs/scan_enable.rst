@@ -15,11 +15,12 @@ of the lane then reported the clock gates' test enables as its worst ends:
 clock gate, so its buffer tree could never fit in the rest of a 740.7 ps cycle. Its
 setup only needs to meet the 5 ns shift period.
 
-Fix: with ``SCAN_EN_FREE=1`` each level's constraints add ``set_false_path -setup -from
-[get_ports scan_en]``. Sign-off reads the same files without the variable, so the
-exception never reaches it. After the fix the lane's worst ends were data paths again
+Fix: with ``SCAN_EN_FREE=1`` each level's constraints added ``set_false_path -setup
+-from [get_ports scan_en]``. Sign-off reads the same files without the variable, so the
+exception never reached it. After the fix the lane's worst ends were data paths again
 (run 2), and repair no longer spent area on the enable tree for setup; electrical repair
-still buffers it for slew and load.
+still buffered it for slew and load. The false path stood until sign-off began to time
+the enable in shift mode (below).
 
 What sign-off times
 -------------------
@@ -42,9 +43,102 @@ gate:
      - the test group of the port budgets (65% of 5 ns)
 
 The top's 1.5 ns plus its own wire to a partition pin must fit in the partition's
-3.25 ns. The flow keeps the hold check of ``scan_en`` at every level, so that hold repair
-sees the enable tree.
+3.25 ns.
 
 The partitions' timing views are written with ``scan_en`` free. With the constant (or the
 flow's setup exception) the view's Liberty has no setup arc on ``scan_en``, so the top
 could not time the enable into a partition.
+
+Shift mode timed
+----------------
+
+Sign-off used to hold ``scan_en`` at 1 in shift mode, so no path from it was timed at any
+level. With the enable timed, the first build of these constraints (the flow still with
+its setup false path) missed setup at SS on every level, always from ``scan_en``:
+
+.. code-block:: text
+
+   tsdf_lane   fail setup/shift/SS: -0.39782 ns, scan_en to g_pipe[1].u_pipe.u_update.tw[6][20]$_DFF_P_/SE;
+               1177 of 83108 endpoints miss
+   tsdf_depth  fail setup/shift/SS: -0.18311 ns, scan_en to g_bank[0].u_bank.u_ram_gate.u_icg/SE;
+               13 of 33622 endpoints miss
+   tsdf_top    fail setup/shift/SS: -0.2162 ns, scan_en to u_lane0/scan_en; 1 of 59117 endpoints miss
+
+The trees had never been repaired for setup. In the lane, ``scan_en`` ran 2.07 ns from
+its pin through a chain of more than twenty buffers and inverters, and at the top
+1.52 ns from the port to ``u_lane0``.
+
+The flow now times the enable's setup against shift mode's own requirement. It has the
+functional clock alone, so ``scan_en`` gets seven cycles (5184.9 ps) and an input delay
+184.9 ps later than its shift budget (3434.9 ps in the partitions, 1684.9 ps at the top),
+with the hold check on the launch edge. Read this way, the first build gave the same
+``scan_en`` slack as shift mode to 0.1 ps. The few aclk flops that the top's enable
+reaches keep a setup false path in the flow (742 ps of slack in shift mode).
+
+Worst ``scan_en`` slack in shift mode (ps), from the flow's timing session on each final
+database with its SPEF. The first build's setup at SS as sign-off reads it is given in
+parentheses. Clock gates' test enables are included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - first build, setup
+     - first build, hold
+     - second build, setup
+     - second build, hold
+   * - ``tsdf_lane``
+     - SS
+     - -435.0 (-397.8)
+     - 85.1
+     - 1054.1
+     - 27.8
+   * - ``tsdf_lane``
+     - FF
+     - 620.2
+     - 34.5
+     - 1341.8
+     - 20.6
+   * - ``tsdf_depth``
+     - SS
+     - -258.4 (-183.1)
+     - 75.8
+     - 189.5
+     - 173.5
+   * - ``tsdf_depth``
+     - FF
+     - 752.5
+     - 30.8
+     - 1001.2
+     - 75.5
+   * - ``tsdf_top``
+     - SS
+     - -242.2 (-216.2)
+     - 53.3
+     - 1068.3
+     - 95.3
+   * - ``tsdf_top``
+     - FF
+     - 1637.9
+     - 22.0
+     - 2366.4
+     - 32.9
+
+Flat timing of the first build read -242.2 and 53.3 ps at SS, 1637.9 and 22.0 ps at FF,
+the top's own figures. Before the change every one of these was untimed. The counts of
+unconstrained endpoints did not change: none in either mode in the partitions, and at the
+top 34 in the flow's functional report and 10 in shift mode (the unread AXI inputs).
+
+The second build's enable trees cost the lane 1,893 cells (123,470 to 125,363, cell area
++0.7%) and u_depth 1,954 (81,277 to 83,231). The top grew by 5,584 cells (84,374 to
+89,958, cell area +8.4%), which we have not broken down. Functional setup at SS read
+6.0 ps on the lane, -12.0 ps on u_depth and -15.6 ps at the top. u_depth's fast-corner
+hold read -2.4 ps on three port inputs, because the ECO took back its hold pass, which
+cost setup. That miss is listed in the pending rows.
+
+Flat timing of the second build passes shift mode at both corners (``scan_en`` 1068.4
+and 95.3 ps at SS, 2366.4 and 32.9 ps at FF), but fails the port register skew between
+u_depth and the top (124.8 ps, against 120 ps). That failure is open. Sign-off has not
+been run on the second build, so the second build's figures above come from the flow's
+own sessions.
