@@ -15,6 +15,7 @@ export SCAN_CHAINS = clk 4
 # band, and global routing still overflows there (run 16). The level is routed with that
 # overflow, so that it reaches a GDS, and the router's violations are listed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/tsdf_depth/post_route.tcl
 
 # CLOCK TREE
 export MEMORY_HOLD_UNCERTAINTY = 70
