@@ -44,15 +44,10 @@ set reference [at_mean_arrival clk]
 
 # SCAN ENABLE IN THE FLOW
 # Sign-off times the setup of scan_en in shift mode, at 5 ns from the test group's budget.
-# The flow has the functional clock alone, so it gives scan_en as many cycles as cover 5 ns
-# (seven, 5184.9 ps) and an input delay later than the budget by the amount that they
-# exceed 5 ns. Repair then sees shift mode's setup requirement on the enable tree, and the
-# hold check stays on the launch edge.
+# In u_depth the flow leaves the enable's setup to sign-off and the tree to electrical
+# repair. Repaired for shift mode's setup (seven clk cycles, as in the lane), the tree
+# added about 2,000 cells and the router left 78 violations in the crossbar's band after
+# three further calls.
 if {$scan_en_free} {
-  set shift_period 5000.0
-  set cycles [expr {int(ceil($shift_period / $period))}]
-  set share [dict get $::port_budgets tsdf_depth test share]
-  set_input_delay {*}$reference -max [expr {$share * $shift_period + $cycles * $period - $shift_period}] [get_ports scan_en]
-  set_multicycle_path -setup $cycles -from [get_ports scan_en]
-  set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
