@@ -18,8 +18,12 @@ Clocks
   of ``clk``.
 - The two clocks are related, and every crossing between them is a timed path. The
   constraints define both at their ports with rising edges at 0 and the same uncertainty
-  (22 ps for setup, 8 ps for hold). No other margin is kept for skew between the two
-  pins.
+  (22 ps for setup, 8 ps for hold). Beyond those, the crossing paths of run 69 tolerate
+  ``aclk`` arriving at its pin up to 37.6 ps after ``clk`` and up to 74.1 ps before it.
+  The late bound is the worst hold slack from ``clk`` to ``aclk`` at FF, and the early
+  bound the worst hold slack from ``aclk`` to ``clk`` at FF. Setup at SS leaves more
+  (234.7 ps from ``aclk`` to ``clk`` and 263.1 ps the other way). ``make crossing``
+  writes these four figures.
 - Both pins are on M5 at the south end of the hub. Inside the block, a chain of buffers
   at the ``aclk`` port brings the two clocks to the crossing registers within one buffer
   of each other.
@@ -250,8 +254,9 @@ and the gaps of this note:
      - no wiring or supply for it is defined
      -
    * - skew between ``clk`` and ``aclk`` at the pins
-     - not budgeted
-     -
+     - the crossing paths tolerate ``aclk`` 37.6 ps late and 74.1 ps early against
+       ``clk``; the SoC must deliver the two within that
+     - 69
    * - scan
      - shift is simulated without delays, and capture is not simulated
      -

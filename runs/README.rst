@@ -763,6 +763,36 @@ is an estimate.
      - 0
      - 13,451.7
      - `Bump columns over u_depth <bump_columns.rst>`_
+   * - 69
+     - tsdf_lane
+     - GDS
+     - 6.0
+     - 0.0
+     - 4.6
+     - 1 track on 1 edge
+     - 0
+     - 19,758.8
+     - `Scan enable in the flow <scan_enable.rst>`_
+   * - 69
+     - tsdf_depth
+     - GDS
+     - 5.5
+     - 0.0
+     - 9.5
+     - 13,318 tracks on 11,053 edges
+     - 0
+     - 10,943.2
+     - `The loader's write ahead of the reads <loader_priority.rst>`_
+   * - 69
+     - tsdf_top
+     - GDS
+     - -9.0
+     - -68.4
+     - 11.3
+     - 744 tracks on 548 edges
+     - 0
+     - 13,939.1
+     - `Depth frames paired by count <frame_pairing.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -800,3 +830,9 @@ was built again.
 Runs 67 and 68 were built on main from an empty ``build/``, with the partitions of runs
 60 and 65 rebuilt byte for byte. Run 67 moved the output stream's control registers and
 was taken back; run 68 is the state of commit d4f1284.
+Run 69 is the state of commit 7ed674c, built on main stage by stage: the loader ahead of
+the reads, the depth frames paired by count, the commit snapshot from one sample and
+``scan_en`` timed in shift mode. A build of the same RTL with the enable's setup left to
+sign-off at every level read +5.5 ps in ``u_depth`` and +9.5 ps at the top. With
+``u_depth``'s enable tree repaired for shift mode its router left 78 violations, and that
+repair was taken back for ``u_depth`` alone (``scan_enable.rst``).

@@ -130,15 +130,44 @@ the top's own figures. Before the change every one of these was untimed. The cou
 unconstrained endpoints did not change: none in either mode in the partitions, and at the
 top 34 in the flow's functional report and 10 in shift mode (the unread AXI inputs).
 
-The second build's enable trees cost the lane 1,893 cells (123,470 to 125,363, cell area
-+0.7%) and u_depth 1,954 (81,277 to 83,231). The top grew by 5,584 cells (84,374 to
-89,958, cell area +8.4%), which we have not broken down. Functional setup at SS read
-6.0 ps on the lane, -12.0 ps on u_depth and -15.6 ps at the top. u_depth's fast-corner
-hold read -2.4 ps on three port inputs, because the ECO took back its hold pass, which
-cost setup. That miss is listed in the pending rows.
+Both builds were of run 68's RTL, in a clone. The second build's enable trees cost the
+lane 1,893 cells (123,470 to 125,363, cell area +0.7%) and u_depth 1,954 (81,277 to
+83,231). The top grew by 5,584 cells (84,374 to 89,958, cell area +8.4%), which we have
+not broken down. Functional setup at SS read 6.0 ps on the lane, -12.0 ps on u_depth and
+-15.6 ps at the top, and u_depth's fast-corner hold -2.4 ps on three port inputs. Flat
+timing passed shift mode at both corners but read 124.8 ps of port register skew between
+u_depth and the top, against 120 ps.
 
-Flat timing of the second build passes shift mode at both corners (``scan_en`` 1068.4
-and 95.3 ps at SS, 2366.4 and 32.9 ps at FF), but fails the port register skew between
-u_depth and the top (124.8 ps, against 120 ps). That failure is open. Sign-off has not
-been run on the second build, so the second build's figures above come from the flow's
-own sessions.
+Run 69
+------
+
+Run 69 carries the loader and frame changes of that commit's RTL. With the enable tree
+repaired for shift mode, u_depth's router stopped with 142 violations in the crossbar's
+band (82 shorts, 46 end-of-line rules), and three further calls from its own wires left
+78, which the extraction of the ECO refused. u_depth's flow therefore leaves the enable's
+setup to sign-off again, as before this change, and its shift-mode setup of ``scan_en``
+stands open in the pending rows. The lane and the top keep the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 69
+     - lane
+     - u_depth
+     - top
+   * - cells
+     - 125,363
+     - 80,310
+     - 92,140
+   * - setup at SS, functional (flow)
+     - +6.0 ps
+     - +5.5 ps
+     - -9.0 ps
+   * - hold at FF (flow)
+     - +4.6 ps
+     - +9.5 ps
+     - +11.3 ps
+
+Flat timing of run 69 times ``scan_en`` in shift mode at 530.5 ps of setup and 59.8 ps of
+hold at SS, and 1992.3 and 40.9 ps at FF, through u_depth's own tree as well, and reads
+68.7 ps of port register skew at SS (u_depth to the top), 44.1 ps at FF.
