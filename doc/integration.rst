@@ -7,8 +7,9 @@ output stream, an AXI4-Lite master and the supplies at the bumps. A keep-out in 
 block is left for a thermal monitor, which is not part of ``tsdf_top``. The ports,
 registers and stream formats are given in Cichlid-TSDF interface, and the outline, pin
 places and bump places in Floorplan. Here we give what the SoC must provide and what it
-may assume. Figures are from runs 60, 65 and 68 unless another run is named, and the
-layout figures of Floorplan are from run 68.
+may assume. Figures are from run 69 unless another run is named; the power and drop
+figures of the top are from run 68, since the top's drop has not been run on run 69, and
+the layout figures of Floorplan are from run 68.
 
 Clocks
 ------
@@ -172,11 +173,11 @@ package and the SoC grid ahead of the bumps are outside it.
      - 1.55% on VDD, 1.31% on VSS
      - the top's power and drop run on run 68
    * - static drop in ``u_depth``, fed at the top's landings
-     - 0.82% on VDD, 0.88% on VSS
-     - ``u_depth``'s whole sign-off run with run 68's landings
+     - 0.86%, the worse rail
+     - ``u_depth``'s whole sign-off run on run 69
    * - static drop in the lane, fed at the top's landings
-     - 0.50% on VDD, 0.37% on VSS
-     - the lane's release run on run 60
+     - 0.49%, the worse rail
+     - the lane's release run on run 69
 
 The power is an estimate, because each SRAM is counted at a fixed 4 mW
 (``fakeram_256x64``) or 7 mW (``fakeram_256x128``) with a typical view only, and the
@@ -205,17 +206,19 @@ one extraction model, so one SPEF serves every corner.
 - The Liberty views are timing models of the routed level with its parasitics, written
   one corner at a time from the constraints without a driving cell. They carry the
   level's clock insertion.
-- ``u_depth``'s views carry its own setup miss as a minimum pulse width at its clock pin,
-  which the top's run reports (-36.0 ps at SS on run 68).
+- ``u_depth``'s views of run 69 carry no setup miss; those of run 65 carried one as a
+  minimum pulse width at its clock pin (-36.0 ps at SS in the top's run on run 68).
 - The partitions' LEFs cut their supply pins to the landings of the top's via stacks, so
   they fit the top's grid only.
 
 Not signed off
 --------------
 
-``tsdf_lane`` is signed off by its release run. ``u_depth`` is open on setup, and the top
-on setup and on the levels below it (Sign-off runs). The open rows of ``signoff/pending``
-and the gaps of this note:
+No level is signed off on run 69. ``tsdf_lane``'s release run fails only on its recorded
+figures, which moved with this layout. ``u_depth`` is open on the shift-mode setup of
+``scan_en``, and the top on setup, on a port buffer and on the levels below it; the top's
+drc has not been run on run 69 (Sign-off runs). The open rows of ``signoff/pending`` and
+the gaps of this note:
 
 .. list-table::
    :header-rows: 1
@@ -232,17 +235,21 @@ and the gaps of this note:
      - the deck ran on 480 of the top's 2,400 windows and 108 of ``u_depth``'s 540, and
        markers of rules that stock blocks break are not judged
      - 57
-   * - setup of ``u_depth`` at SS
-     - -35.8 ps in the flow's report and -32.9 ps in sign-off, seen at the top as a
-       minimum pulse width at ``u_depth/clk``
-     - 65
+   * - setup of ``scan_en`` into ``u_depth`` in shift mode at SS
+     - -790.4 ps against the test group's budget of 3.25 ns, in ``u_depth``'s own run;
+       flat timing, which feeds the enable from the top's tree, reads +530.5 ps
+     - 69
    * - setup of the top at SS
-     - -34.3 ps in the flow's report and -40.8 ps in sign-off, ``bo_ready`` to the output
-       stream's control registers and ``di_data`` to the depth stream's port registers
-     - 68
+     - -9.0 ps in the flow's report and -8.5 ps in sign-off, ``bo_ready`` to the output
+       stream's control registers
+     - 69
+   * - port buffer on ``s_axi_awvalid``
+     - the port meets a gate with no buffer between, which sign-off's electrical check
+       fails
+     - 69
    * - flat timing at SS, functional mode
-     - -35.8 ps, TNS -2.25 ns, on ``u_depth``'s own paths
-     - 60, 65, 68
+     - -9.0 ps, TNS -68.4 ps, on the top's own ``bo_ready`` paths
+     - 69
    * - drop inside the lanes of the upper row
      - the lanes are analysed with the landings of the foot row only; the upper row's
        first VSS landing stands 6.6 um above a lane's foot, against at most 5.0 um there

@@ -60,3 +60,36 @@ Runs
 Every bench run passes on the mended RTL, and the five new tests (``pairing``,
 ``commit_reset``, ``restart``, ``lag`` and ``flagged_first``) share the last of the
 twelve runs that sign-off takes.
+
+Layout
+------
+
+Run 69 lays out the change at every level, from an empty ``build/`` in CI's rehearsal of
+commit 7ed674c, whose three final DEFs equal those built on main stage by stage. The
+dispatcher's depth count and the loader's wider count cost no measurable area at the
+top; the top's cells grew from 86,917 to 92,140 with the shift-mode repair of the enable
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, flow's routed report
+     - run 68
+     - run 69
+   * - setup at SS
+     - -34.3 ps (TNS -633.8 ps)
+     - -9.0 ps (TNS -68.4 ps)
+   * - hold at FF
+     - +10.1 ps
+     - +11.3 ps
+   * - global route over capacity
+     - 761 tracks on 692 edges
+     - 744 tracks on 548 edges
+   * - router DRC
+     - 0
+     - 0
+
+The worst paths are ``bo_ready``'s, as on runs 59 to 68; the depth stream's port
+registers no longer miss setup in the flow. Sign-off of the top on run 69 (slack, clocks
+and electrical only) found two new misses, the port buffer of ``s_axi_awvalid`` and the
+skew of the east strip's port registers, both listed; their causes have not been traced.

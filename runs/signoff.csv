@@ -1,27 +1,27 @@
 name,figure,value
-tsdf_depth,bench_throughput_permille,976
-tsdf_depth,cell_area_um2,11177
+tsdf_depth,bench_throughput_permille,944
+tsdf_depth,cell_area_um2,10943.2
 tsdf_depth,core_area_um2,52672.8
 tsdf_depth,die_area_um2,52672.8
 tsdf_depth,excepted_endpoints,0
 tsdf_depth,exceptions,1
-tsdf_depth,hold_slack_ns,0.008934
+tsdf_depth,hold_slack_ns,0.009001
 tsdf_depth,period_ns,0.7407
-tsdf_depth,power_mw,168.322
-tsdf_depth,setup_slack_ns,-0.03224
-tsdf_depth,synth_cells,60808
-tsdf_depth,timed_endpoints,46962
-tsdf_depth,wire_length_um,1.07735e+06
-tsdf_lane,bench_throughput_permille,976
+tsdf_depth,power_mw,167.198
+tsdf_depth,setup_slack_ns,-0.790364
+tsdf_depth,synth_cells,58975
+tsdf_depth,timed_endpoints,57479
+tsdf_depth,wire_length_um,1.09517e+06
+tsdf_lane,bench_throughput_permille,944
 tsdf_lane,cell_area_um2,19626.1
 tsdf_lane,core_area_um2,33796.4
 tsdf_lane,die_area_um2,33796.4
 tsdf_lane,excepted_endpoints,0
 tsdf_lane,exceptions,1
-tsdf_lane,hold_slack_ns,0.00499
+tsdf_lane,hold_slack_ns,0.002443
 tsdf_lane,period_ns,0.7407
-tsdf_lane,power_mw,116.051
-tsdf_lane,setup_slack_ns,0.016461
+tsdf_lane,power_mw,104.345
+tsdf_lane,setup_slack_ns,0.008376
 tsdf_lane,synth_cells,110018
 tsdf_lane,timed_endpoints,110988
 tsdf_lane,wire_length_um,596070

@@ -1,6 +1,83 @@
 Sign-off runs
 =============
 
+Lane, release run on run 69 (commit 7ed674c)
+---------------------------------------------
+
+``signoff run signoff/tsdf_lane.toml --release -j 4`` on run 69's lane, whose enable tree
+the flow now repairs for shift mode's setup. Every check passed but ``record``, which
+compares the run's figures with ``runs/signoff.csv``. They moved with this commit: the
+workload is the wall that fills the frame, and shift mode now times ``scan_en``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2049 s
+   PASS  drc          3 of 3 items passed, 5382 s
+   PASS  ir           2 of 2 items passed, 5389 s
+   PASS  mutants      2 of 2 items passed, 5895 s
+   FAIL  record       12 of 15 items passed, 0 s
+         fail bench_throughput_permille: 944, recorded as 976 (within 19.5)
+         fail power_mw: 104.34, recorded as 116.05 (within 2.32)
+         fail timed_endpoints: 1.3876e+05, recorded as 1.1099e+05 (within 2.22e+03)
+   SIGNOFF FAIL tsdf_lane (not signed off): 29 passed; failed: record
+
+Setup +8.4 ps and hold +2.4 ps in functional mode, +1,059 ps of setup in shift mode at
+SS, drop 0.49%. After the run, ``--only slack,power,bench --record`` and ``--only
+exceptions,constrained --record`` renewed the recorded figures; the release run has not
+been repeated on them.
+
+u_depth, whole run on run 69 (commit 7ed674c)
+---------------------------------------------
+
+``signoff run signoff/tsdf_depth.toml --record -j 4`` on run 69's u_depth, beside the
+lane's runs and CI's rehearsal. Functional mode meets setup and hold at every corner for
+the first time. Shift mode misses setup on ``scan_en``, whose tree the flow leaves to
+electrical repair in u_depth (listed), and five port registers take their clock more
+than 5% of the period before the mean, a miss that run 65 did not have and that was
+listed after the run:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 2189 s
+         fail setup/shift/SS: -0.79036 ns (at least 0), scan_en to
+              g_bank[2].u_bank.u_out_gate.u_icg/SE; 2485 of 33622 endpoints miss
+   FAIL  clocks       9 of 10 items passed, 3463 s
+         fail port_skew/func/SS/clk: 0.038704 ns (at most 0.037035), dl_credit$_DFF_P_/CLK
+              at 0.2697, mean 0.3084; 5 of 721 port registers over
+   PASS  ir           2 of 2 items passed, 3653 s
+   PASS  drc          3 of 3 items passed, 4555 s
+         note: the deck ran on 108 of the die's 540 windows; --seed draws others
+
+Setup at SS +0.8 ps and hold at FF +9.0 ps in functional mode (run 65: -32.9 ps of
+setup), drop 0.86% at 167.2 mW, mutants 26 of 30 and 16 of 20. The run ended SIGNOFF
+FAIL with 27 checks passed, failed on clocks and open on slack. ``--record`` was given,
+but a run that fails writes no figures, so ``runs/signoff.csv`` still holds run 65's.
+
+Top, slack, clocks and electrical on run 69 (commit 7ed674c)
+------------------------------------------------------------
+
+``signoff run signoff/tsdf_top.toml --only slack,clocks,electrical -j 4`` on run 69's
+top, with run 69's partitions as hardened blocks. Two rows of the pending list had
+nothing under them any more (the slew of four pins and u_depth's pulse width) and were
+removed after the run, and two new misses were listed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 14 items passed, 863 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axi_awvalid
+         fail pending/slew/*/*: nothing fails under the pending row tsdf_top:electrical:slew/*/*
+   FAIL  slack        41 of 43 items passed, 866 s
+         fail pending/min_period/func/SS: nothing fails under the pending row
+         fail setup/func/SS: -0.008456 ns (at least 0), bo_ready to u_bo_io.count[2]$_DFF_P_/D;
+              11 of 39866 endpoints miss, by 0.0583 ns in all
+   FAIL  clocks       15 of 16 items passed, 2049 s
+         fail port_skew/func/SS/clk: 0.046933 ns (at most 0.037035),
+              u_di_io.port_data[5]$_DFF_P_/CLK at 0.5219, mean 0.5688; 16 of 776 port registers over
+
+Hold is met at every corner (+11.0 ps), shift mode at both corners, and the slew limit
+everywhere. Neither the top's drc nor its drop nor the levels check has been run on run
+69, and this run was not repeated with the new pending rows.
+
 Top, whole run on run 68 (commit 87a2776)
 -----------------------------------------
 
@@ -58,7 +135,7 @@ halfway on each and left none, but lost setup (-34.7 to -49.6 ps) and was taken 
 since a pass is judged on setup ahead of slew. They stand in ``signoff/pending``.
 
 Top, drc with another draw on run 68 (commit 1ec538f)
-----------------------------------------------------
+-----------------------------------------------------
 
 ``signoff run signoff/tsdf_top.toml --only drc --seed 2 -j 8`` on run 68's top, which
 draws other windows than the default. It ran beside other runs and took 130 min:
@@ -99,7 +176,7 @@ scan input to the first flop of a chain), drop 0.50% on VDD and 0.37% on VSS, mu
 26 of 30 and 19 of 20, lines and branches 100%.
 
 u_depth, whole run on run 65 with run 68's landings (commit 1ec538f)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 ``signoff run signoff/tsdf_depth.toml -j 6`` on run 65's u_depth (DEF sha256
 ``4c42b1a2a763``), with its drop sources at the landings of the top's M9 straps under
@@ -319,7 +396,7 @@ lanes' VSS foot a VSS row of the top below 15.3 um. Neither was tried, and the l
 row was not run again under its pending row.
 
 Depth partition, third whole run (commit a70ea62, run 57's layout)
------------------------------------------------------------------
+------------------------------------------------------------------
 
 ``signoff run signoff/tsdf_depth.toml -j 4`` on run 57's u_depth, whose ECO reads the
 constraints after the parasitics. It took 61 minutes beside CI's build and flat timing.
