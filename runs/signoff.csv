@@ -23,7 +23,7 @@ tsdf_lane,period_ns,0.7407
 tsdf_lane,power_mw,104.345
 tsdf_lane,setup_slack_ns,0.008376
 tsdf_lane,synth_cells,110018
-tsdf_lane,timed_endpoints,110988
+tsdf_lane,timed_endpoints,138763
 tsdf_lane,wire_length_um,596070
 tsdf_top,bench_throughput_permille,976
 tsdf_top,cell_area_um2,13451.7
