@@ -74,12 +74,19 @@ BLOCK_LEFS_tsdf_top := $(BUILD)/tsdf_lane/abstract/tsdf_lane.lef $(BUILD)/tsdf_d
 
 FLOORPLAN_SCRIPTS := flow/common.mk flow/util.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/taps.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/write_def.tcl $(PNR_HOOKS)
+# u_depth builds its scan enable tree after global placement (flow/scan_tree.tcl).
+PLACE_SCRIPTS_tsdf_depth := flow/scan_tree.tcl
 PLACE_STEPS := do-place do-3_6_place_repair_timing
 CTS_SCRIPTS = flow/common.mk flow/pre_cts.tcl flow/post_cts.tcl $(PNR_HOOKS) $(wildcard flow/$(1)/*)
 GRT_SCRIPTS := flow/common.mk $(PNR_HOOKS)
 ROUTE_SCRIPTS := flow/common.mk
 FINAL_SCRIPTS := flow/common.mk flow/write_def.tcl
 ECO_HOLD_MARGIN := 5
+# Port registers more than this many ps before the mean clock arrival get a buffer in
+# front of their clock pins in the ECO's setup passes (flow/port_clock.tcl); sign-off's
+# limit is 37.0 ps, and its own extraction read up to 2 ps farther than the flow's (run 69).
+PORT_CLOCK_MARGIN_tsdf_depth := 25
+PORT_CLOCK_MARGIN_tsdf_top := 25
 # The ECO's passes: setup and slew at SS twice, since rerouting the repaired nets can
 # leave a miss of a few ps (the top read -0.5 ps after one pass in run 62), then hold with
 # both corners, and setup read again at SS.
@@ -144,7 +151,7 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.key
 	touch $$@
 
 $(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/floorplan.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/floorplan.key $(PLACE_SCRIPTS) -- $(NUM_CORES) $(PLACE_STEPS) serial
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/floorplan.key $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(1)) -- $(NUM_CORES) $(PLACE_STEPS) serial
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.key
 	@echo "== $(1): placement"
@@ -206,13 +213,14 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.key
 # ECO
 # The last repairs run on the routed database, timed on extracted parasitics.
 $(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.done
-	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl constraints/$(1).sdc constraints/budgets.tcl $(ECO_ROUTED_REPAIR_TCL) tools/repair.tcl -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES)
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/route.key flow/eco.tcl flow/port_clock.tcl constraints/$(1).sdc constraints/budgets.tcl $(ECO_ROUTED_REPAIR_TCL) tools/repair.tcl -- $(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(ECO_REPAIR_OPTIONS) $(ECO_PASSES) $(PORT_CLOCK_MARGIN_$(1))
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.key
 	@echo "== $(1): ECO"
 	rm -f $(BUILD)/$(1)/eco_drc*.rpt $(BUILD)/$(1)/eco.log
 	$$(foreach pass,$(ECO_PASSES),env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=$(PROJECT)/constraints/$(1).sdc \
 	  $$(if $$(filter hold,$$(pass)),SCAN_EN_FREE=1) ECO_PASS=$$(or $$(ECO_KIND_$$(pass)),$$(pass)) \
+	  $(if $(PORT_CLOCK_MARGIN_$(1)),PORT_CLOCK_MARGIN=$(PORT_CLOCK_MARGIN_$(1))) \
 	  ECO_LIBS="$$(call corner_libs,SS) $(SESSION_LIBS_$(1))" \
 	  $$(if $$(filter hold,$$(pass)),ECO_FAST_LIBS="$$(call corner_libs,FF) $(subst _slow.lib,_fast.lib,$(SESSION_LIBS_$(1)))") \
 	  DONT_USE_CELLS="$(DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \

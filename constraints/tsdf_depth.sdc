@@ -44,10 +44,22 @@ set reference [at_mean_arrival clk]
 
 # SCAN ENABLE IN THE FLOW
 # Sign-off times the setup of scan_en in shift mode, at 5 ns from the test group's budget.
-# In u_depth the flow leaves the enable's setup to sign-off and the tree to electrical
-# repair. Repaired for shift mode's setup (seven clk cycles, as in the lane), the tree
-# added about 2,000 cells and the router left 78 violations in the crossbar's band after
-# three further calls.
+# From the clock tree on (FLOW_PHASE=route), the flow gives scan_en as many clk cycles as
+# cover 5 ns (seven, 5184.9 ps) and an input delay later than the budget by the amount
+# that they exceed 5 ns, so that repair and the reports see shift mode's requirement on
+# the enable tree; the hold check stays on the launch edge. Up to then the tree is a
+# chain of synthesis and placement buffers, which the flow replaces after global
+# placement (flow/scan_tree.tcl), and its setup is left out: timed there, it drew the
+# timing-driven placement and cost the functional paths 63 ps after placement (run 70).
 if {$scan_en_free} {
-  set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::env(FLOW_PHASE)] && $::env(FLOW_PHASE) eq "route"} {
+    set shift_period 5000.0
+    set cycles [expr {int(ceil($shift_period / $period))}]
+    set share [dict get $::port_budgets tsdf_depth test share]
+    set_input_delay {*}$reference -max [expr {$share * $shift_period + $cycles * $period - $shift_period}] [get_ports scan_en]
+    set_multicycle_path -setup $cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports scan_en]
+  } else {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }

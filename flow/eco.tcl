@@ -80,11 +80,23 @@ if {$pass eq "check"} {
   exit
 }
 
+# PORT REGISTER CLOCKS
+# Where the level sets a margin (PORT_CLOCK_MARGIN), the setup passes first give port
+# registers whose clock arrives earlier than that before the mean a buffer in front of
+# their clock pins (port_clock.tcl), measured on the routed clock's extracted parasitics:
+# after the tree's estimate u_depth's load-link registers stood within 12 ps of the mean,
+# and 36 ps before it once routed (run 69).
+set early_clocks 0
+if {$pass eq "setup" && [info exists ::env(PORT_CLOCK_MARGIN)]} {
+  source [file join [file dirname [info script]] port_clock.tcl]
+  set ::port_clock_parasitics {}
+  set early_clocks [::early_port_clocks clk $::env(PORT_CLOCK_MARGIN)]
+}
 if {$pass eq "setup"} {
   set handle [open $::env(ECO_SETUP_FIGURE) w]
   puts $handle $setup
   close $handle
-  set needed [expr {$setup < 0 || $slews > 0}]
+  set needed [expr {$setup < 0 || $slews > 0 || $early_clocks > 0}]
 } else {
   set needed [expr {$hold < $hold_margin}]
 }
@@ -119,7 +131,7 @@ proc ::signal_net {block name} {
 
 lassign [::eco_slacks] setup hold slews
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {$setup >= 0 && $hold >= $hold_margin && $slews == 0} {
+if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $early_clocks == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
@@ -139,6 +151,9 @@ remove_fillers
 global_route -start_incremental
 set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : {}}]
 if {$pass eq "setup"} {
+  if {$early_clocks > 0} {
+    ::delay_early_port_clocks clk $::env(PORT_CLOCK_MARGIN) 1
+  }
   # Two nets from the top's hub along the channel between the lanes, 270 um long, read
   # 0.357 ns at their far ends against the 0.32 ns limit (run 56).
   if {$slews > 0} {
@@ -288,6 +303,11 @@ if {$pass eq "setup" && [info exists ::env(ECO_ROUTED_REPAIR_TCL)]} {
 lassign [::eco_slacks] setup_after hold_after slews_after
 if {$pass eq "setup"} {
   set lost [expr {$setup_after < min($setup, 0.0) - 1.0 || $slews_after > $slews}]
+  if {$early_clocks > 0} {
+    set early_after [::early_port_clocks clk $::env(PORT_CLOCK_MARGIN)]
+    puts [format "eco: %d port registers early by over %s ps, %d before" $early_after $::env(PORT_CLOCK_MARGIN) $early_clocks]
+    set lost [expr {$lost || $early_after >= $early_clocks}]
+  }
 } else {
   set lost [expr {$hold_after <= $hold}]
 }

@@ -9,6 +9,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 4
+# The scan enable's tree is built from clusters of its pins after global placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_tree.tcl
 
 # ROUTING
 # The crossbar's requests and returns converge on the ports at the centre of the logic

@@ -20,6 +20,7 @@ export SCAN_CHAINS = clk 3 aclk 1
 export ADDITIONAL_GDS = $(PROJECT)/build/tsdf_lane/final.gds $(PROJECT)/build/tsdf_depth/final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/tsdf_top/final_report.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/tsdf_top/post_cts.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/tsdf_top/port_buffers.tcl
 
 # PORT REGISTERS
 # The output stream's port registers go to their pins in the west strip after global
