@@ -100,7 +100,7 @@ foreach parity {0 1} {
     set inverter [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] scan_en_tree_inv]
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
-    set root [odb::dbNet_create $block scan_en_tree_inv]
+    set root [odb::dbNet_create $block scan_en_tree_inv_net]
     [$inverter findITerm A] connect $port_net
     [::scan_tree_output $inverter] connect $root
     incr created
@@ -118,7 +118,7 @@ foreach parity {0 1} {
       set inst [odb::dbInst_create $block $master $name]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [::scan_tree_output $inst] connect $net
       foreach item $group {
         [lindex $item 2] connect $net
