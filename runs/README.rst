@@ -793,6 +793,56 @@ is an estimate.
      - 0
      - 13,939.1
      - `Depth frames paired by count <frame_pairing.rst>`_
+   * - 70
+     - tsdf_depth
+     - detailed routing, stopped
+     - -48.7
+     - -3,470.0
+     - -
+     - -
+     - 386 at pass 7
+     - -
+     - `Scan enable in the flow <scan_enable.rst>`_
+   * - 71
+     - tsdf_lane
+     - GDS
+     - 6.0
+     - 0.0
+     - 4.6
+     - 2 tracks on 2 edges
+     - 0
+     - 19,758.8
+     - `Scan enable in the flow <scan_enable.rst>`_
+   * - 71
+     - tsdf_depth
+     - GDS
+     - -4.9
+     - -5.5
+     - 7.1
+     - 8,667 tracks on 7,695 edges
+     - 0
+     - 10,957.3
+     - `Scan enable in the flow <scan_enable.rst>`_
+   * - 71
+     - tsdf_top
+     - GDS
+     - 6.4
+     - 0.0
+     - 11.0
+     - 434 tracks on 371 edges
+     - 0
+     - 13,121.9
+     - `Port register clocks and port buffers <port_clocks.rst>`_
+   * - 72
+     - tsdf_depth
+     - GDS
+     - 1.1
+     - 0.0
+     - 0.1
+     - 8,667 tracks on 7,695 edges
+     - 0
+     - 10,950.8
+     - `Scan enable in the flow <scan_enable.rst>`_
 
 Runs 1 and 2 used the RTL as it stood at the time. Runs 3 to 7 used a frozen copy of
 rtl/ (``make RTL_DIR=build/flow/rtl``) whose files hash to ``293c780f59b1`` (sha256 of
@@ -836,3 +886,10 @@ the reads, the depth frames paired by count, the commit snapshot from one sample
 sign-off at every level read +5.5 ps in ``u_depth`` and +9.5 ps at the top. With
 ``u_depth``'s enable tree repaired for shift mode its router left 78 violations, and that
 repair was taken back for ``u_depth`` alone (``scan_enable.rst``).
+Runs 70 to 72 were built in a worktree of commit 67db371 with the changes that their
+records name; run 71 is the state of commit adbaa39 at all three levels (the lane's final
+DEF equals run 69's). Run 70's figures are its placement repair's, since it was stopped
+in detailed routing. From run 70 on, overflow is the last overflow line of the global
+route's log; read the same way, run 69 had 2 tracks on 2 edges in the lane, 9,476 on
+8,191 in u_depth and 361 on 332 at the top. Run 72 aimed u_depth's ECO 8 ps past zero
+and was not taken; its global route is run 71's.

@@ -171,3 +171,58 @@ stands open in the pending rows. The lane and the top keep the repair.
 Flat timing of run 69 times ``scan_en`` in shift mode at 530.5 ps of setup and 59.8 ps of
 hold at SS, and 1992.3 and 40.9 ps at FF, through u_depth's own tree as well, and reads
 68.7 ps of port register skew at SS (u_depth to the top), 44.1 ps at FF.
+
+Runs 70 to 72: u_depth's enable tree from clusters
+--------------------------------------------------
+
+The chains that run 69 left on u_depth's ``scan_en`` come from synthesis and the
+timing-driven global placement: up to 19 levels of buffers and inverters, 786 cells in
+all on 10,517 pins, spread over the block. ``flow/scan_tree.tcl`` now runs after global
+placement, takes those cells out and drives the pins from a tree of clusters (at most 24
+pins on a leaf buffer, 12 buffers on each buffer above; 480 cells in three levels, none
+inverted). Read on run 69's global placement with the placement estimate and ideal
+clocks, the worst enable setup in shift mode went from -107.7 ps to +984.4 ps with the
+tree.
+
+- Run 70 timed the enable's setup in the flow from the start, as in the lane. The
+  timing-driven placement then weighed the enable's nets, and the placement repair
+  ended at -48.7 ps of functional setup (+14.2 ps on run 69); global routing overflowed
+  more and the router still had 386 violations at its seventh pass. The run was
+  stopped.
+- Run 71 leaves the enable's setup false until the clock tree and times it from there
+  on, as shift mode needs. The placement repair ended at +22.6 ps, the router reached 0
+  violations at its ninth pass, and the ECO left -4.9 ps at SS (listed). Run 71 was
+  built twice: in the first build each tree buffer and its net had the same name, which
+  the Verilog netlist can't hold and sign-off's netlist reader refused; the second, with
+  the nets renamed, gave the same flow figures, and is the one the records name.
+  Sign-off reads the shift-mode setup at SS as +446.2 ps on the second build (whole
+  run), the worst of it ``scan_en`` to a clock gate's test enable, and +592.5 ps on the
+  first (``--only slack,clocks,electrical``); run 69 read -790.4 ps.
+- Run 72 aimed u_depth's ECO setup passes 8 ps past zero. They reached +1.2 ps, the
+  hold pass then cost 6 ps of setup and was taken back, which left hold at FF at +0.1 ps
+  in the flow; run 71's settings were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - u_depth
+     - run 69
+     - run 71
+   * - cells
+     - 80,310
+     - 81,081
+   * - setup at SS, functional (flow)
+     - +5.5 ps
+     - -4.9 ps (``scan_out[0]``, then an input through a hold buffer at -0.7 ps)
+   * - hold at FF (flow)
+     - +9.5 ps
+     - +7.1 ps
+   * - global routing overflow (the log's last overflow line)
+     - 9,476 tracks on 8,191 edges
+     - 8,667 tracks on 7,695 edges
+   * - ``scan_en`` setup in shift mode at SS (sign-off, whole run)
+     - -790.4 ps
+     - +446.2 ps
+
+Flat timing of run 71 times ``scan_en`` in shift mode at 1765.7 ps of setup and 57.5 ps
+of hold at SS, and 2585.0 and 28.4 ps at FF.

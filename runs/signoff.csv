@@ -1,17 +1,17 @@
 name,figure,value
 tsdf_depth,bench_throughput_permille,944
-tsdf_depth,cell_area_um2,10943.2
+tsdf_depth,cell_area_um2,10957.3
 tsdf_depth,core_area_um2,52672.8
 tsdf_depth,die_area_um2,52672.8
 tsdf_depth,excepted_endpoints,0
 tsdf_depth,exceptions,1
-tsdf_depth,hold_slack_ns,0.009001
+tsdf_depth,hold_slack_ns,0.006612
 tsdf_depth,period_ns,0.7407
-tsdf_depth,power_mw,167.198
-tsdf_depth,setup_slack_ns,-0.790364
+tsdf_depth,power_mw,167.065
+tsdf_depth,setup_slack_ns,-0.007692
 tsdf_depth,synth_cells,58975
 tsdf_depth,timed_endpoints,57479
-tsdf_depth,wire_length_um,1.09517e+06
+tsdf_depth,wire_length_um,1.09052e+06
 tsdf_lane,bench_throughput_permille,944
 tsdf_lane,cell_area_um2,19626.1
 tsdf_lane,core_area_um2,33796.4

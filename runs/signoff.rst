@@ -1,6 +1,58 @@
 Sign-off runs
 =============
 
+u_depth, whole run on run 71 (commit ab03d7b)
+---------------------------------------------
+
+``signoff run signoff/tsdf_depth.toml --record -j 4`` on run 71's u_depth (final DEF
+a39b16d96b5a), 81 minutes beside the top's runs. A first whole run of the first build of
+run 71 stopped at the netlist reader (a tree buffer and its net had one name) and was
+stopped; its ``--only slack,clocks,electrical`` on that build had read the same setup
+miss and a shift-mode setup of +592.5 ps.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 351 s
+   PASS  equiv        6 of 6 items passed, 1016 s
+   OPEN  slack        35 of 36 items passed, 1939 s
+         fail setup/func/SS: -0.007692 ns (at least 0), rq_u[25] to rq_u_q[25]$_DFF_P_/D;
+              12 of 23105 endpoints miss, by 0.03347 ns in all [open: ...]
+   PASS  bench        15 of 15 items passed, 2493 s
+   PASS  clocks       10 of 10 items passed, 3064 s
+   PASS  ir           2 of 2 items passed, 3309 s
+   PASS  drc          3 of 3 items passed, 4400 s
+   PASS  mutants      2 of 2 items passed, 4853 s
+   SIGNOFF OPEN tsdf_depth (not signed off): 28 passed; open: slack; not applicable:
+            frozen, antenna, levels, faults, record
+
+Open on functional setup alone: -7.7 ps on 12 input-to-port-register paths at SS (run 69:
++0.8 ps). Shift mode's setup at SS is +446.2 ps, the worst of it ``scan_en`` to a clock
+gate's test enable (run 69: -790.4 ps); hold +6.6 ps (+9.0 ps); port skew 26.1 ps against
+37.0 ps (38.7 ps); drop 0.80% VDD and 0.88% VSS; power 167.1 mW; mutants 26 of 30 and 16
+of 20. ``--record`` wrote the level's figures to ``runs/signoff.csv``.
+
+Lane, release run on run 71 (commit 67db371)
+---------------------------------------------
+
+``signoff run signoff/tsdf_lane.toml --release -j 4`` on the lane of run 69, whose final
+DEF (639a6bf3bed3) run 71 repeats byte for byte, after the recorded figures had been
+renewed. 106 minutes, beside flow runs.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2453 s
+   PASS  clocks       10 of 10 items passed, 3718 s
+   PASS  bench        15 of 15 items passed, 4007 s
+   PASS  ir           2 of 2 items passed, 5667 s
+   PASS  drc          3 of 3 items passed, 5868 s
+   PASS  mutants      2 of 2 items passed, 6352 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tsdf_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup +8.4 ps and hold +2.4 ps in functional mode, +1,059 ps of setup in shift mode at
+SS, port skew 16.3 ps, drop 0.49%, power 104.3 mW, throughput 944, mutants 26 of 30 and
+19 of 20.
+
 Lane, release run on run 69 (commit 7ed674c)
 ---------------------------------------------
 
