@@ -73,8 +73,8 @@ output_ns = [0.0, 0.590]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+modes = ["func", "shift"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain; the synchronizers have no scan twin and stay out of the chains, so shift mode keeps the same crossing"
 
 [[crossing]]
 scheme = "other"
