@@ -7,9 +7,8 @@ output stream, an AXI4-Lite master and the supplies at the bumps. A keep-out in 
 block is left for a thermal monitor, which is not part of ``tsdf_top``. The ports,
 registers and stream formats are given in Cichlid-TSDF interface, and the outline, pin
 places and bump places in Floorplan. Here we give what the SoC must provide and what it
-may assume. Figures are from run 69 unless another run is named; the power and drop
-figures of the top are from run 68, since the top's drop has not been run on run 69, and
-the layout figures of Floorplan are from run 68.
+may assume. Figures are from run 71 unless another run is named; the layout figures of
+Floorplan are from run 68, whose floorplan run 71 keeps.
 
 Clocks
 ------
@@ -19,11 +18,11 @@ Clocks
   of ``clk``.
 - The two clocks are related, and every crossing between them is a timed path. The
   constraints define both at their ports with rising edges at 0 and the same uncertainty
-  (22 ps for setup, 8 ps for hold). Beyond those, the crossing paths of run 69 tolerate
-  ``aclk`` arriving at its pin up to 37.6 ps after ``clk`` and up to 74.1 ps before it.
+  (22 ps for setup, 8 ps for hold). Beyond those, the crossing paths of run 71 tolerate
+  ``aclk`` arriving at its pin up to 40.1 ps after ``clk`` and up to 80.0 ps before it.
   The late bound is the worst hold slack from ``clk`` to ``aclk`` at FF, and the early
   bound the worst hold slack from ``aclk`` to ``clk`` at FF. Setup at SS leaves more
-  (234.7 ps from ``aclk`` to ``clk`` and 263.1 ps the other way). ``make crossing``
+  (232.0 ps from ``aclk`` to ``clk`` and 231.6 ps the other way). ``make crossing``
   writes these four figures.
 - Both pins are on M5 at the south end of the hub. Inside the block, a chain of buffers
   at the ``aclk`` port brings the two clocks to the crossing registers within one buffer
@@ -162,22 +161,22 @@ package and the SoC grid ahead of the bumps are outside it.
      - Floorplan, bump table
    * - supply of the drop analysis
      - 0.70 V
-     - the top's power and drop run on run 68
+     - the top's power and drop run on run 71
    * - power of the block (estimate)
-     - 698.3 mW, of which 4 x 116.1 mW in the lanes and 168.3 mW in ``u_depth``
-     - the top's power and drop run on run 68, with the partitions' own runs
+     - 648.2 mW, of which 4 x 104.3 mW in the lanes and 167.1 mW in ``u_depth``
+     - the top's power and drop run on run 71, with the partitions' own runs
    * - current per rail (estimate)
-     - about 1.0 A, a mean of 11.3 mA a VDD bump and 10.4 mA a VSS bump
-     - 698.3 mW at 0.70 V
+     - about 0.93 A, a mean of 10.5 mA a VDD bump and 9.6 mA a VSS bump
+     - 648.2 mW at 0.70 V
    * - static drop in the top
-     - 1.55% on VDD, 1.31% on VSS
-     - the top's power and drop run on run 68
+     - 1.38% on VDD, 1.35% on VSS
+     - the top's power and drop run on run 71
    * - static drop in ``u_depth``, fed at the top's landings
-     - 0.86%, the worse rail
-     - ``u_depth``'s whole sign-off run on run 69
+     - 0.88%, the worse rail (VSS; 0.80% on VDD)
+     - ``u_depth``'s whole sign-off run on run 71
    * - static drop in the lane, fed at the top's landings
      - 0.49%, the worse rail
-     - the lane's release run on run 69
+     - the lane's release run on run 71
 
 The power is an estimate, because each SRAM is counted at a fixed 4 mW
 (``fakeram_256x64``) or 7 mW (``fakeram_256x128``) with a typical view only, and the
@@ -206,18 +205,20 @@ one extraction model, so one SPEF serves every corner.
 - The Liberty views are timing models of the routed level with its parasitics, written
   one corner at a time from the constraints without a driving cell. They carry the
   level's clock insertion.
-- ``u_depth``'s views of run 69 carry no setup miss; those of run 65 carried one as a
-  minimum pulse width at its clock pin (-36.0 ps at SS in the top's run on run 68).
+- ``u_depth``'s views of run 71 give its inputs the setup times of its routed paths. Its
+  own run misses the port budgets by up to 7.7 ps on 12 inputs; the top's paths into
+  them meet setup (flat timing +2.2 ps at SS). Its clock pin meets its minimum period by
+  2.2 ps at SS in the top's run.
 - The partitions' LEFs cut their supply pins to the landings of the top's via stacks, so
   they fit the top's grid only.
 
 Not signed off
 --------------
 
-No level is signed off on run 69. ``tsdf_lane``'s release run fails only on its recorded
-figures, which moved with this layout. ``u_depth`` is open on the shift-mode setup of
-``scan_en``, and the top on setup, on a port buffer and on the levels below it; the top's
-drc has not been run on run 69 (Sign-off runs). The open rows of ``signoff/pending`` and
+``tsdf_lane`` is signed off on run 71 (release run, SIGNOFF PASS). ``u_depth`` is open
+on functional setup against its port budgets (-7.7 ps on 12 inputs), and the top is open
+through the levels check on ``u_depth`` alone; its whole run's other failures were of our
+configuration and order of runs (Sign-off runs). The open rows of ``signoff/pending`` and
 the gaps of this note:
 
 .. list-table::
@@ -228,28 +229,18 @@ the gaps of this note:
      - run
    * - drc of the top
      - run 57's marker came from supply metal past ``u_depth``'s outline that its abstract
-       hid; the abstracts keep it as blockage since. Run 66's drc and run 68's, with the
-       default draw and with another, are given in Sign-off runs
-     - 57, 66, 68
+       hid; the abstracts keep it as blockage since. Run 66's drc, run 68's with the
+       default draw and with another, and run 71's (default draw, pass) are given in
+       Sign-off runs
+     - 57, 66, 68, 71
    * - drc coverage
      - the deck ran on 480 of the top's 2,400 windows and 108 of ``u_depth``'s 540, and
        markers of rules that stock blocks break are not judged
      - 57
-   * - setup of ``scan_en`` into ``u_depth`` in shift mode at SS
-     - -790.4 ps against the test group's budget of 3.25 ns, in ``u_depth``'s own run;
-       flat timing, which feeds the enable from the top's tree, reads +530.5 ps
-     - 69
-   * - setup of the top at SS
-     - -9.0 ps in the flow's report and -8.5 ps in sign-off, ``bo_ready`` to the output
-       stream's control registers
-     - 69
-   * - port buffer on ``s_axi_awvalid``
-     - the port meets a gate with no buffer between, which sign-off's electrical check
-       fails
-     - 69
-   * - flat timing at SS, functional mode
-     - -9.0 ps, TNS -68.4 ps, on the top's own ``bo_ready`` paths
-     - 69
+   * - setup of ``u_depth`` at SS
+     - -7.7 ps in its own sign-off run on 12 inputs to their port registers, against
+       the port budgets; flat timing, with the top's real drivers, meets setup (+2.2 ps)
+     - 71
    * - drop inside the lanes of the upper row
      - the lanes are analysed with the landings of the foot row only; the upper row's
        first VSS landing stands 6.6 um above a lane's foot, against at most 5.0 um there
@@ -261,9 +252,9 @@ the gaps of this note:
      - no wiring or supply for it is defined
      -
    * - skew between ``clk`` and ``aclk`` at the pins
-     - the crossing paths tolerate ``aclk`` 37.6 ps late and 74.1 ps early against
+     - the crossing paths tolerate ``aclk`` 40.1 ps late and 80.0 ps early against
        ``clk``; the SoC must deliver the two within that
-     - 69
+     - 71
    * - scan
      - shift is simulated without delays, and capture is not simulated
      -

@@ -17,11 +17,13 @@ Cause of the skew
 
 The tree builder keeps all sinks of a clock within its own 30 ps skew bound around the
 tree's own target, not around the mean of all registers, and the routed clock does not
-end where the tree's estimate puts it. Measured the way sign-off measures (a session of
-the flow on each final database with its SPEF, every ``clk`` register, SRAMs and
-partitions aside), u_depth's load-link registers were within 12 ps of the mean after the
-tree and 36.5 ps early once routed; the top's east strip 47.4 ps early. The flow's figures
-came within 2.2 ps of sign-off's on both levels (36.5 against 38.7, 48.3 against 46.9 ps).
+end where the tree's estimate puts it. On run 69's u_depth after the tree, with the
+placement estimate, no port register stood more than 12 ps from the port registers' mean
+and the load-link registers were not among the earliest. Measured the way sign-off
+measures (a session of the flow on each final database with its SPEF, against the mean
+of every ``clk`` register, SRAMs and partitions aside), the load-link registers were
+36.5 ps early once routed, and the top's east strip 48.3 ps early. These came within
+2.2 ps of sign-off's figures (38.7 and 46.9 ps).
 
 Mend: ``flow/port_clock.tcl`` finds the port registers as the registers on paths from
 input ports or to output ports (clocks, resets and scan ports aside), measures them

@@ -25,17 +25,17 @@ tsdf_lane,setup_slack_ns,0.008376
 tsdf_lane,synth_cells,110018
 tsdf_lane,timed_endpoints,138763
 tsdf_lane,wire_length_um,596070
-tsdf_top,bench_throughput_permille,976
-tsdf_top,cell_area_um2,13451.7
+tsdf_top,bench_throughput_permille,944
+tsdf_top,cell_area_um2,13121.9
 tsdf_top,core_area_um2,238938
 tsdf_top,die_area_um2,238938
 tsdf_top,excepted_endpoints,64
 tsdf_top,exceptions,5
-tsdf_top,hold_slack_ns,0.009917
+tsdf_top,hold_slack_ns,0.010832
 tsdf_top,max_delays_ns,1
 tsdf_top,period_ns,0.7407
-tsdf_top,power_mw,698.323
-tsdf_top,setup_slack_ns,-0.040751
-tsdf_top,synth_cells,55780
-tsdf_top,timed_endpoints,80432
-tsdf_top,wire_length_um,1.0731e+06
+tsdf_top,power_mw,63.7855
+tsdf_top,setup_slack_ns,0.005477
+tsdf_top,synth_cells,55179
+tsdf_top,timed_endpoints,99736
+tsdf_top,wire_length_um,1.01662e+06

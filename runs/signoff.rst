@@ -1,6 +1,60 @@
 Sign-off runs
 =============
 
+Top, whole run on run 71 (commit ab03d7b)
+-----------------------------------------
+
+``signoff run signoff/tsdf_top.toml --record -j 8`` on run 71's top, 142 minutes beside
+u_depth's whole run and the CI rehearsal.
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed, 194 s
+         fail unlisted/shift: 4 crossings with no [[crossing]] entry: aresetn (asynchronous)
+              to u_rst.u_sync_aclk.stage (clk), rst_n (asynchronous) to u_rst.u_sync_clk.stage (clk).
+   PASS  electrical   13 of 13 items passed, 382 s
+   PASS  slack        42 of 42 items passed, 387 s
+   PASS  clocks       16 of 16 items passed, 2304 s
+   PASS  ir           2 of 2 items passed, 2659 s
+   PASS  mutants      2 of 2 items passed, 3336 s
+   PASS  lvs          7 of 7 items passed, 3403 s
+   PASS  drc          3 of 3 items passed, 8473 s
+         note: the deck ran on 480 of the die's 2400 windows; --seed draws others
+   FAIL  levels       0 of 2 items passed, 0 s
+         fail tsdf_lane: no run of its own has judged this GDS; see 'signoff help levels'
+         fail tsdf_depth: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL tsdf_top (not signed off): 28 passed; failed: crossings, levels; not
+            applicable: frozen, antenna, faults, record
+
+Setup +5.5 ps and hold +10.8 ps in functional mode (run 69: -8.5 ps and +11.3 ps), shift
+mode's setup +528.4 ps at SS, port skew 15.4 ps in functional mode (46.9 ps), slew within
+its limit, every input port buffered, drc pass (480 of 2,400 windows), lvs, equivalence,
+bench, coverage (99.9% of lines, 99.7% of branches) and mutants (28 of 30, 19 of 20).
+
+Both failures are ours, and neither is a fault of the layout:
+
+- crossings: the configuration listed the reset pins' crossing into their synchronizers
+  for functional mode alone, and this run reports it in shift mode too. The synchronizers
+  have no scan twin and stay out of the chains, so shift mode keeps the same crossing;
+  the entry now names both modes. Why run 68's whole run did not report it was not
+  traced.
+- levels: the run was started while u_depth's whole run was still going, and the lane's
+  release run had judged the lane's GDS of main's build, which differs from the one in
+  this build in the date fields alone (2,070 bytes; both from the final DEF
+  639a6bf3bed3). With u_depth's report written and the judged lane GDS put in place,
+  ``--only crossings,levels`` gave crossings PASS (6 of 6) and levels OPEN: the lane
+  passes, and u_depth's report says OPEN.
+- The same cause left the partitions' power out of this run's power and drop (63.8 mW,
+  the top's own cells; 0.89% and 0.88%). ``--only power,ir`` with the partitions' runs
+  in place gave 648.2 mW (the top's cells, 4 x 104.3 mW in the lanes and 167.1 mW in
+  u_depth, from their own runs) and a drop of 1.38% on VDD and 1.35% on VSS, against
+  2.0%.
+
+The whole run was not repeated. Its ``--record`` wrote the top's figures to
+``runs/signoff.csv``, among them 63.8 mW of power, which leaves the partitions out; that
+figure has to be recorded again with the partitions' runs in place before a release run
+of the top compares against it.
+
 u_depth, whole run on run 71 (commit ab03d7b)
 ---------------------------------------------
 
